@@ -1,0 +1,696 @@
+Moresca-TRK interface specification
+===================================
+
+Moresca-TRK tracks the delay, frequency, phase and amplitude of decoded
+packets. It takes chip windows from the chip-window memory controller,
+code symbols from the remodulator and seeds from the preamble detector,
+and sends one estimate record to the interference canceller after every
+64-chip sub-block. This document gives everything that you can see at
+the ports and registers. The reference model in ``model/`` computes
+exactly what is written here, and the testbench checks the RTL against
+it.
+
+``NUM_LANES`` (written L below) is the number of lanes. The delivered
+design has three. Lane tags are two bits wide for every lane count.
+
+Ports
+-----
+
+Every output is driven by a register. No input reaches an output through
+logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 122.88 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - a sample beat is presented
+   * - ``smp_ready``
+     - out
+     - L
+     - clk
+     - bit k: lane k can take one more sample beat
+   * - ``smp_first``
+     - in
+     - 1
+     - clk
+     - the beat is a window header
+   * - ``smp_lane``
+     - in
+     - 2
+     - clk
+     - lane tag of the beat
+   * - ``smp_data``
+     - in
+     - 64
+     - clk
+     - header or four samples
+   * - ``dsc_valid``
+     - in
+     - 1
+     - clk
+     - a descriptor word is presented
+   * - ``dsc_ready``
+     - out
+     - L
+     - clk
+     - bit k: lane k can take one more descriptor word
+   * - ``dsc_last``
+     - in
+     - 1
+     - clk
+     - the word is the last of a descriptor
+   * - ``dsc_lane``
+     - in
+     - 2
+     - clk
+     - lane tag of the word
+   * - ``dsc_data``
+     - in
+     - 32
+     - clk
+     - descriptor word
+   * - ``sym_valid``
+     - in
+     - 1
+     - clk
+     - a symbol word is presented
+   * - ``sym_ready``
+     - out
+     - L
+     - clk
+     - bit k: lane k can take one more symbol word
+   * - ``sym_first``
+     - in
+     - 1
+     - clk
+     - the word is a run header
+   * - ``sym_lane``
+     - in
+     - 2
+     - clk
+     - lane tag of the word
+   * - ``sym_data``
+     - in
+     - 32
+     - clk
+     - header or 16 code symbols
+   * - ``est_valid``
+     - out
+     - 1
+     - clk
+     - an estimate beat is presented
+   * - ``est_ready``
+     - in
+     - 1
+     - clk
+     - the canceller takes the beat
+   * - ``est_last``
+     - out
+     - 1
+     - clk
+     - the beat is the second of a record
+   * - ``est_data``
+     - out
+     - 64
+     - clk
+     - record beat
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - APB address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - APB write data
+   * - ``pstrb``
+     - in
+     - 4
+     - pclk
+     - APB byte strobes
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - APB read data
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - APB ready
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - APB error
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static, high in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs
+
+In functional mode ``test_mode`` and ``scan_en`` must be low. The scan
+chains are stitched during layout. In the RTL ``scan_in`` is unread and
+``scan_out`` is driven low.
+
+Lane-tagged ports
+-----------------
+
+The sample, descriptor and symbol ports carry a lane tag and have one
+registered ready bit per lane. A beat for lane k (k < L) transfers in a
+cycle in which ``*_valid`` and ready bit k are both high. Ready bit k is
+high only when lane k can take one more beat beyond those already in
+flight, so a sender may present beats for lane k in every cycle in which
+it sees the bit high.
+
+Because ready leaves the block late in the cycle, a sender normally
+chooses its beat from the ready bits of the previous cycle. A beat whose
+ready bit is low in the cycle in which it is presented does not
+transfer. The sender may then withdraw it and present a beat for another
+lane in the next cycle. The block never relies on a beat being held, so
+a full lane never blocks the traffic of another lane.
+
+A beat whose tag names a lane that is not built (tag of L or more) is
+taken in the cycle in which it is presented, whatever the ready bits,
+then dropped and counted in ``BAD_LANE``.
+
+Samples
+~~~~~~~
+
+A chip window is a header beat (``smp_first`` high) followed by the data
+beats of the window. The header holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - packet number
+   * - 47:16
+     - window length in data beats, N\ :sub:`b`
+   * - 63:48
+     - ignored
+
+A data beat holds four consecutive samples of two per chip. Sample i
+(i = 0 to 3) of the m-th data beat after the header is window sample
+4m + i, with I in bits 16i+7:16i and Q in bits 16i+15:16i+8, both
+two's complement. The window has 4 N\ :sub:`b` samples.
+
+A data beat that arrives when no window is open (after a reset before
+the first header, or after the N\ :sub:`b` declared beats) is dropped
+and counted in ``STRAY_BEATS``. A header that arrives before the
+declared beats of the previous window cuts that window: its length
+becomes the number of data beats received.
+
+Each lane stores samples in a ring of 2,048 samples and queues up to
+four window headers, the window being tracked included. Ready bit k
+needs room in both.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is four words, the last marked by ``dsc_last``. Words are
+collected per lane, so words of different lanes may interleave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - packet number
+   * - 0
+     - 28:16
+     - symbol count C\ :sub:`d` (counts above 4,096 are taken as 4,096)
+   * - 0
+     - 31:29
+     - spreading-factor code; SF = 2\ :sup:`code+2` for codes 0 to 6
+   * - 1
+     - 31:0
+     - scrambling-code seed
+   * - 2
+     - 21:0
+     - delay seed, unsigned, 10 integer and 12 fraction bits (samples)
+   * - 2
+     - 23:22
+     - ignored
+   * - 2
+     - 31:24
+     - phase seed, in 1/256 of a turn
+   * - 3
+     - 15:0
+     - frequency seed, two's complement, in 2\ :sup:`-24` turn per sample
+   * - 3
+     - 31:16
+     - amplitude seed, unsigned
+
+A descriptor is dropped and counted once in ``BAD_DESCRIPTORS`` when
+``dsc_last`` comes with its first, second or third word, when its fourth
+word lacks ``dsc_last`` (the following words of that lane are then
+dropped up to and including the next word with ``dsc_last``), or when
+its spreading-factor code is 7. A good descriptor is stored as a seed in
+its lane's region of the seed queue, which holds 32 seeds. A descriptor
+for a full region is dropped and counted in ``SEED_OVERFLOWS``. A region
+full of seeds does not lower the ready bit.
+
+Symbols
+~~~~~~~
+
+A symbol run is a header word (``sym_first`` high) followed by
+ceil(C\ :sub:`s` / 16) data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - packet number
+   * - 28:16
+     - symbol count C\ :sub:`s` (counts above 4,096 are taken as 4,096)
+   * - 31:29
+     - ignored
+
+Symbol j of the run sits in data word floor(j / 16), bits
+2(j mod 16)+1 : 2(j mod 16). Bit 0 of a symbol gives its I sign and bit
+1 its Q sign, where 0 stands for +1 and 1 for -1. Bits of the last word
+beyond the count are ignored.
+
+A data word that arrives when no run is open is dropped and counted in
+``STRAY_WORDS``. A header that arrives before the declared words of the
+previous run cuts that run to 16 times the words received.
+
+Each lane stores 4,096 symbols (256 data words) in a circular memory and
+queues up to four run headers. Ready bit k needs room in both.
+
+Pairing
+-------
+
+Each lane tracks one packet at a time, and the scheduler sends a lane's
+seeds, windows and runs in ascending order of packet number, modulo
+2\ :sup:`16`. Number a is older than number b when
+(a - b) mod 2\ :sup:`16` is 2\ :sup:`15` or more.
+
+While a lane is not tracking, it compares the number of its head seed
+with the numbers of its oldest queued window and run:
+
+1. A window older than the head seed is discarded and counted in
+   ``WINDOWS_DISCARDED``.
+2. A run older than the head seed is discarded and counted in
+   ``RUNS_DISCARDED``.
+3. When the window or the run is newer than the head seed, the packet of
+   that seed can no longer complete. The seed is discarded and counted in
+   ``SEEDS_DISCARDED``, and the comparison starts again with the next
+   seed.
+4. When the window and the run both carry the head seed's number, the
+   lane starts that packet.
+
+Without a seed nothing is discarded. A discarded window or run releases
+its stored data at once, and its data still to come is dropped as it
+arrives. One packet that never decodes therefore costs one seed and one
+window, and the lane goes on with the next packet.
+
+Tracking
+--------
+
+Sub-blocks
+~~~~~~~~~~
+
+A packet has N = floor(min(C\ :sub:`d`, C\ :sub:`s`) x SF / 64)
+sub-blocks, numbered n = 0 to N-1. Sub-block n covers packet chips 64n
+to 64n+63. A packet with N = 0 ends at once with no record. The lane
+keeps a delay d (signed, 12 fraction bits, 32 bits), a phase Θ
+(24 bits, in 2\ :sup:`-24` turn), a frequency f (signed, 24 bits, in
+2\ :sup:`-24` turn per sample) and an amplitude a (16 bits). At the
+start of a packet:
+
+- d\ :sub:`0` is the delay seed,
+- Θ\ :sub:`0` is the phase seed times 2\ :sup:`16`,
+- f\ :sub:`0` is the frequency seed, sign-extended,
+- a\ :sub:`0` is the amplitude seed.
+
+In the formulas below, ``>>>`` is an arithmetic shift to the right (a
+floor division by a power of two) and every result wraps to its stated
+width.
+
+Sample positions
+~~~~~~~~~~~~~~~~
+
+The prompt position of sub-block n is p\ :sub:`n` = 128n + d\ :sub:`n`
+(12 fraction bits). Its integer part is
+P\ :sub:`n` = p\ :sub:`n` >>> 12 and its interpolation phase is
+μ\ :sub:`n` = (p\ :sub:`n` >>> 7) mod 32. The sub-block reads the 132
+window samples P\ :sub:`n` - 2 + k, k = 0 to 131. A window sample with
+an index below 0 or at or above 4 N\ :sub:`b` reads as zero, so the lane
+never waits for it.
+
+Derotation
+~~~~~~~~~~
+
+Sample k is multiplied by the conjugate of the NCO phasor at phase
+φ\ :sub:`k` = Θ\ :sub:`n` + k f\ :sub:`n` (24 bits). With
+t = φ\ :sub:`k` >>> 16 (8 bits), the table values are
+C(t) = round(511 cos(2πt/256)) and S(t) = round(511 sin(2πt/256)),
+rounded to the nearest integer. The derotated sample y is
+
+- y\ :sub:`I` = (x\ :sub:`I` C + x\ :sub:`Q` S) >>> 8,
+- y\ :sub:`Q` = (x\ :sub:`Q` C - x\ :sub:`I` S) >>> 8.
+
+Code
+~~~~
+
+The scrambling code of a packet comes from a 32-bit register G loaded
+with the code seed. For each packet chip c = 0, 1, 2 and so on in turn,
+the chip bit is b\ :sub:`c` = G[0], after which G becomes
+(G >> 1) XOR (b\ :sub:`c` ? 0x80200003 : 0). The chip's reference is
+r\ :sub:`c` = s\ :sub:`c` (d\ :sub:`I` + j d\ :sub:`Q`), where
+s\ :sub:`c` = 1 - 2 b\ :sub:`c` and d is the symbol of index
+floor(c / SF) in the packet's run.
+
+Correlation
+~~~~~~~~~~~
+
+Six accumulators A\ :sub:`o`, o = -2 to 3, collect the sub-block's
+samples at integer offsets from each chip's prompt position. Sample k
+feeds accumulator o with chip c (0 to 63) when k - 2 = o + 2c, so each
+sample feeds the three accumulators of its own parity:
+
+- A\ :sub:`o,I` = Σ (r\ :sub:`I` y\ :sub:`I` + r\ :sub:`Q` y\ :sub:`Q`),
+- A\ :sub:`o,Q` = Σ (r\ :sub:`I` y\ :sub:`Q` - r\ :sub:`Q` y\ :sub:`I`),
+
+with r for packet chip 64n + c. The sums are exact (18 bits) and are
+then reduced to A'\ :sub:`o` = A\ :sub:`o` >>> 6.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The cubic Lagrange weights of the phase u = μ/32 are
+
+- h\ :sub:`-1` = -u(u-1)(u-2)/6,
+- h\ :sub:`0` = (u+1)(u-1)(u-2)/2,
+- h\ :sub:`1` = -(u+1)u(u-2)/2,
+- h\ :sub:`2` = (u+1)u(u-1)/6,
+
+and the table holds W\ :sub:`i`\ (μ) = floor(256 h\ :sub:`i` + 1/2),
+computed exactly. Prompt, early (one sample before prompt) and late
+(one sample after) are, for each of I and Q,
+
+- Pr = (Σ\ :sub:`i` W\ :sub:`i` A'\ :sub:`i`) >>> 8,
+- Ea = (Σ\ :sub:`i` W\ :sub:`i` A'\ :sub:`i-1`) >>> 8,
+- La = (Σ\ :sub:`i` W\ :sub:`i` A'\ :sub:`i+1`) >>> 8,
+
+with i from -1 to 2. The early-late spacing is fixed at one sample.
+
+Discriminators
+~~~~~~~~~~~~~~
+
+The delay discriminator uses the early and late powers
+e = Ea\ :sub:`I`\ :sup:`2` + Ea\ :sub:`Q`\ :sup:`2` and
+l = La\ :sub:`I`\ :sup:`2` + La\ :sub:`Q`\ :sup:`2`. With
+q = floor(log2(l + e)), the error is
+ε = ((l - e) x 2\ :sup:`11`) >>> q, or 0 when l + e is 0, so that
+\|ε\| stays below one sample.
+
+The prompt goes through a vectoring CORDIC of 16-bit angles (2\ :sup:`16`
+to a turn):
+
+1. When Pr\ :sub:`I` is negative, x = -8 Pr\ :sub:`I`, y = -8 Pr\ :sub:`Q`
+   and z = 0x8000. Otherwise x = 8 Pr\ :sub:`I`, y = 8 Pr\ :sub:`Q` and
+   z = 0.
+2. For i = 0 to 11, when y is 0 or more, x, y, z become
+   x + (y >>> i), y - (x >>> i), z + α\ :sub:`i`. Otherwise they become
+   x - (y >>> i), y + (x >>> i), z - α\ :sub:`i`.
+3. The angle is φ = z mod 2\ :sup:`16` and the magnitude is m = x >>> 3.
+
+The angle steps α\ :sub:`0` to α\ :sub:`11` are
+round(2\ :sup:`16` atan(2\ :sup:`-i`) / 2π): 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10 and 5. The magnitude carries the CORDIC
+gain of about 1.647.
+
+Loop update
+~~~~~~~~~~~
+
+After sub-block n, with the gains k\ :sub:`d`, k\ :sub:`f`, k\ :sub:`a`
+and the coupling factor κ that the lane latched when the sub-block
+started:
+
+- Δφ = (φ\ :sub:`n` - φ\ :sub:`n-1`), as a signed 16-bit value, and 0
+  for n = 0,
+- f\ :sub:`n+1` = f\ :sub:`n` + ((2 Δφ) >>> k\ :sub:`f`),
+- g = (f\ :sub:`n` κ) >>> 16,
+- Δd = (ε >>> k\ :sub:`d`) + g, limited to the range -131071 to 131071
+  (just under 32 samples),
+- d\ :sub:`n+1` = d\ :sub:`n` + Δd,
+- a\ :sub:`n+1` = a\ :sub:`n` + ((m - a\ :sub:`n`) >>> k\ :sub:`a`),
+- Θ\ :sub:`n+1` = Θ\ :sub:`n` + 128 f\ :sub:`n`,
+- ψ\ :sub:`n` = (Θ\ :sub:`n` >>> 8) + φ\ :sub:`n` (16 bits), the
+  measured carrier phase.
+
+The frequency loop is driven by the phase difference between sub-blocks,
+and the frequency steers the delay through κ, which models the code
+Doppler.
+
+Records
+~~~~~~~
+
+After each sub-block the lane sends one record of two beats. The second
+beat has ``est_last`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - packet number
+   * - 0
+     - 29:16
+     - sub-block index n
+   * - 0
+     - 31:30
+     - lane
+   * - 0
+     - 63:32
+     - delay d\ :sub:`n+1`
+   * - 1
+     - 23:0
+     - frequency f\ :sub:`n+1`
+   * - 1
+     - 39:24
+     - carrier phase ψ\ :sub:`n`
+   * - 1
+     - 55:40
+     - amplitude a\ :sub:`n+1`
+   * - 1
+     - 56
+     - high for the packet's last sub-block (n = N-1)
+   * - 1
+     - 63:57
+     - zero
+
+A record beat is held on ``est_data`` with ``est_valid`` high until
+``est_ready`` is high. Records of one lane leave in sub-block order. The
+order between records of different lanes is free, including records
+completed in the same cycle. The record queue holds 128 records.
+
+Timing of a lane
+~~~~~~~~~~~~~~~~
+
+A lane starts sub-block n when all of these hold:
+
+- the window samples P\ :sub:`n` - 2 to P\ :sub:`n` + 129 that lie
+  inside the window have arrived,
+- the symbols of chips 64n to 64n+63 that lie inside the run have
+  arrived,
+- the lane has room for the sub-block's record (each lane buffers two
+  records ahead of the record queue).
+
+Otherwise it waits at the sub-block boundary. The sub-block's samples
+enter the derotator in 132 consecutive cycles. The turnaround runs from
+the cycle in which the last sample of sub-block n is read from its SRAM
+to the cycle in which the first sample of sub-block n+1 enters the
+derotator. It is at most 31 cycles, so a lane that does not wait
+finishes a sub-block every 129 + T cycles, at most 160. After the last
+sub-block the lane releases the rest of the window and the run, and
+counts the packet in ``PACKETS_DONE``.
+
+The gains and the coupling factor are latched at the start of each
+sub-block, so an APB write never takes effect inside a sub-block.
+
+Registers
+---------
+
+Register accesses are 32 bits wide. ``ID`` is answered in the ``pclk``
+domain. Every other register is in the core domain and is reached
+through a handshake across the clock domains, which adds wait states.
+With both clocks at their nominal rates an access ends within 16
+``pclk`` cycles of its setup phase. An address that is not listed ends
+at once with ``pslverr``. Writes to read-only registers are ignored and
+end without error. ``pstrb`` selects the bytes that a write changes.
+Counters are 16 bits unless stated, wrap, and are cleared only by a core
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:16 0x4D54, 15:8 version 0x01, 3:0 L
+     - 0x4D54_0100 + L
+   * - 0x010
+     - ``LOOP_GAIN``
+     - RW
+     - 3:0 k\ :sub:`d`, 7:4 k\ :sub:`f`, 11:8 k\ :sub:`a`, others read 0
+     - 0x0000_0342
+   * - 0x014
+     - ``COUPLING``
+     - RW
+     - 15:0 κ (two's complement), others read 0
+     - 0
+   * - 0x020
+     - ``BAD_LANE``
+     - RO
+     - 7:0 sample beats, 15:8 symbol words, 23:16 descriptor words (8-bit counters)
+     - 0
+   * - 0x024
+     - ``BAD_DESCRIPTORS``
+     - RO
+     - 15:0
+     - 0
+   * - 0x100 + 0x20 k
+     - ``PACKETS`` (lane k)
+     - RO
+     - 15:0 ``PACKETS_DONE``, 31:16 ``SEEDS_DISCARDED``
+     - 0
+   * - 0x104 + 0x20 k
+     - ``DISCARDS`` (lane k)
+     - RO
+     - 15:0 ``WINDOWS_DISCARDED``, 31:16 ``RUNS_DISCARDED``
+     - 0
+   * - 0x108 + 0x20 k
+     - ``ERRORS`` (lane k)
+     - RO
+     - 15:0 ``SEED_OVERFLOWS``, 23:16 ``STRAY_BEATS``, 31:24 ``STRAY_WORDS`` (8-bit counters)
+     - 0
+   * - 0x10C + 0x20 k
+     - ``LANE_STATUS`` (lane k)
+     - RO
+     - 0 tracking, 1 waiting at a boundary, 7:2 seeds queued, 15:8 longest
+       turnaround, 23:16 last sub-block period
+     - 0
+
+Lane registers exist for k < L only. The longest turnaround counts only
+sub-blocks that started without waiting, and the last period is the
+number of cycles between the starts of the two latest such sub-blocks
+(255 when longer).
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A ring read and a write to the same SRAM in one cycle
+     - The read goes first. The write waits in that SRAM's write queue
+       and is made in the next cycle in which the SRAM is not read. A
+       sample is read only after it has been written.
+   * - A symbol read and a symbol write in one cycle
+     - The read goes first and the write waits, as for the ring.
+   * - Seed writes from two descriptors and a seed hand-off
+     - Order free. Seeds of one lane stay in arrival order.
+   * - Records of two lanes completed in one cycle
+     - Order free. Records of one lane stay in sub-block order.
+   * - An APB write to ``LOOP_GAIN`` or ``COUPLING`` during a sub-block
+     - Takes effect from the next sub-block that starts after the write
+       has ended.
+   * - An APB access while the core is in reset
+     - Ends with ``pslverr`` and read data 0, at once when the core has
+       been in reset for 4 ``pclk`` cycles, else within 6.
+   * - A core reset during an APB access that is waiting for the core
+     - The access ends with ``pslverr`` within 6 ``pclk`` cycles. A
+       write lands with its old or new value, never another.
+   * - An APB reset during an access
+     - The access is abandoned. A write lands with its old or new value,
+       and the core returns to idle on its own.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a
+synchronizer, so its effect ends two cycles of its own clock after the
+pin rises. In test mode the synchronizers are bypassed.
+
+A core reset (``rst_n`` low) clears every lane, the seed queue, the
+record queue, the counters and the loop gains. While it lasts every
+ready bit and ``est_valid`` are low. A record that was cut after its
+first beat never sends its second beat. After a core reset the sample
+and symbol sources must restart at a header, because data words are
+dropped until one arrives. The APB block keeps running and answers as
+listed above.
+
+An APB reset (``presetn`` low) clears the APB block only. While it lasts
+``pready`` and ``pslverr`` are low, so an access started then waits and
+completes once the reset has ended. The lanes keep their loaded gains
+and go on tracking.
