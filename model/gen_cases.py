@@ -1,0 +1,584 @@
+#!/usr/bin/env python3
+# Moresca-TRK test case generator
+
+import argparse
+import math
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import trk_model as model  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROLL_OFF = 0.5
+PULSE_SPAN = 5
+CORDIC_GAIN = 1.6467602581
+SUBBLOCK_CYCLES = 160
+
+
+@dataclass
+class Packet:
+    lane: int
+    number: int
+    sf_code: int
+    symbols: int
+    delay: float
+    frequency: float
+    delay_error: float = 0.0
+    frequency_error: float = 0.0
+    phase: float = 0.0
+    phase_error: int = 3
+    amplitude: float = 36.0
+    amplitude_error: float = 0.1
+    noise: float = 2.0
+    extra_drift: float = 0.0
+    descriptor_symbols: int = None
+    descriptor_sf_code: int = None
+    window_beats: int = None
+    sent_beats: int = None
+    sent_words: int = None
+    descriptor_length: int = 4
+
+
+def raised_cosine(x):
+    denominator = 1.0 - (2.0 * ROLL_OFF * x) ** 2
+    safe = np.where(np.abs(denominator) < 1e-9, 1.0, denominator)
+    value = np.sinc(x) * np.cos(np.pi * ROLL_OFF * x) / safe
+    return np.where(np.abs(denominator) < 1e-9, np.pi / 4 * np.sinc(1 / (2 * ROLL_OFF)), value)
+
+
+def expected_magnitude(amplitude):
+    # Prompt of a matched chip is 4 A per component after the 2x derotator scale, times the CORDIC gain
+    return CORDIC_GAIN * 4 * amplitude * 511 / 512
+
+
+class Built:
+    """Lines and true trajectory of one packet."""
+
+    def __init__(self, packet, coupling, rng):
+        self.packet = packet
+        spec = packet
+        cd = spec.symbols if spec.descriptor_symbols is None else spec.descriptor_symbols
+        sf = 1 << (spec.sf_code + 2)
+        self.subblocks = (min(cd, spec.symbols, model.MAX_SYMBOLS) * sf) // model.SUBBLOCK_CHIPS
+        n = self.subblocks
+
+        # Delay drift from the code Doppler and an extra term, samples per sample
+        self.rate = (spec.frequency * coupling / 65536.0 / 4096.0 + spec.extra_drift) / 128.0
+        end_delay = spec.delay + self.rate * 128 * max(n, 1)
+        beats = math.ceil((128 * max(n - 1, 0) + max(end_delay, spec.delay) + 136) / 4) + 1
+        self.declared_beats = beats if spec.window_beats is None else spec.window_beats
+        sent_beats = self.declared_beats if spec.sent_beats is None else spec.sent_beats
+
+        # Seeds
+        delay_seed = int(round((spec.delay + spec.delay_error) * 4096))
+        if not 0 <= delay_seed < (1 << 22):
+            raise ValueError(f"delay seed out of range for packet {spec.number:#x}")
+        frequency_seed = int(round(spec.frequency + spec.frequency_error))
+        if not -32768 <= frequency_seed < 32768:
+            raise ValueError(f"frequency seed out of range for packet {spec.number:#x}")
+        start = (delay_seed >> 12) - 2
+        phase_seed = (int(round(256 * (spec.phase + spec.frequency * start / 2 ** 24))) + spec.phase_error) % 256
+        amplitude_seed = int(round(expected_magnitude(spec.amplitude) * (1 + spec.amplitude_error)))
+        code_seed = int(rng.integers(1, 1 << 32))
+        sf_field = spec.sf_code if spec.descriptor_sf_code is None else spec.descriptor_sf_code
+        ignored = int(rng.integers(0, 4))
+        self.descriptor = [
+            (spec.number & 0xFFFF) | ((cd & 0x1FFF) << 16) | (sf_field << 29),
+            code_seed,
+            delay_seed | (ignored << 22) | (phase_seed << 24),
+            (frequency_seed & 0xFFFF) | ((amplitude_seed & 0xFFFF) << 16),
+        ]
+
+        # Code symbols, with spare ones for chips beyond the run
+        samples = 4 * sent_beats
+        chips = max(int(samples / 2 + abs(end_delay)) + 2 * PULSE_SPAN + 2, 1)
+        run_symbols = rng.integers(0, 4, size=max(spec.symbols, 1))
+        spare = rng.integers(0, 4, size=chips // sf + 2)
+        all_symbols = np.concatenate([run_symbols[:spec.symbols], spare])
+        code = model.CodeGenerator(code_seed)
+        signs = np.array([1 - 2 * code.next_bit() for _ in range(chips)])
+        symbol_index = np.arange(chips) // sf
+        symbol = all_symbols[np.minimum(symbol_index, len(all_symbols) - 1)]
+        reference = signs * ((1 - 2 * (symbol & 1)) + 1j * (1 - 2 * ((symbol >> 1) & 1)))
+
+        # Received chip window
+        index = np.arange(samples)
+        tau = spec.delay + self.rate * index
+        position = (index - tau) / 2.0
+        base = np.floor(position).astype(int)
+        signal = np.zeros(samples, dtype=complex)
+        for offset in range(-PULSE_SPAN, PULSE_SPAN + 1):
+            chip = base + offset
+            valid = (chip >= 0) & (chip < chips)
+            signal[valid] += reference[chip[valid]] * raised_cosine(position[valid] - chip[valid])
+        carrier = np.exp(2j * np.pi * (spec.phase + spec.frequency * index / 2 ** 24))
+        signal = spec.amplitude * signal * carrier
+        signal += spec.noise * (rng.standard_normal(samples) + 1j * rng.standard_normal(samples))
+        in_phase = np.clip(np.round(signal.real), -128, 127).astype(int)
+        quadrature = np.clip(np.round(signal.imag), -128, 127).astype(int)
+        self.clipped = int(np.sum(np.abs(signal.real) > 127.5) + np.sum(np.abs(signal.imag) > 127.5))
+
+        # Window lines
+        junk = int(rng.integers(0, 1 << 16))
+        self.window = [model.Line((spec.number & 0xFFFF) | (self.declared_beats << 16) | (junk << 48), spec.lane, 1)]
+        for beat in range(sent_beats):
+            data = 0
+            for i in range(4):
+                k = 4 * beat + i
+                data |= ((int(in_phase[k]) & 0xFF) | ((int(quadrature[k]) & 0xFF) << 8)) << (16 * i)
+            self.window.append(model.Line(data, spec.lane, 0))
+
+        # Symbol run lines
+        words = (spec.symbols + 15) // 16
+        sent_words = words if spec.sent_words is None else spec.sent_words
+        filler = rng.integers(0, 4, size=16 * words)
+        filler[:spec.symbols] = run_symbols[:spec.symbols]
+        junk = int(rng.integers(0, 8))
+        self.run = [model.Line((spec.number & 0xFFFF) | ((spec.symbols & 0x1FFF) << 16) | (junk << 29), spec.lane, 1)]
+        for word in range(sent_words):
+            data = 0
+            for j in range(16):
+                data |= int(filler[16 * word + j]) << (2 * j)
+            self.run.append(model.Line(data, spec.lane, 0))
+
+        self.seed = (delay_seed, frequency_seed)
+
+    def descriptor_lines(self):
+        words = list(self.descriptor)
+        length = self.packet.descriptor_length
+        if length < 4:
+            words = words[:length]
+        while len(words) < length:
+            words.append(words[-1] ^ 0x5A5A5A5A)
+        return [model.Line(word, self.packet.lane, int(i == length - 1)) for i, word in enumerate(words)]
+
+    def true_delay(self, n):
+        # true delay around the samples of sub-block n
+        spec = self.packet
+        middle = 128 * n + 64 + spec.delay
+        return spec.delay + self.rate * middle
+
+    def errors(self, records):
+        """Delay error (samples) and frequency error per record of this packet."""
+        result = []
+        for n, (beat0, beat1) in enumerate(records):
+            fields = model.unpack_record(beat0, beat1)
+            result.append((fields["d"] / 4096.0 - self.true_delay(n + 1), fields["f"] - self.packet.frequency))
+        return result
+
+
+def interleave(sequences, chunk=1):
+    queues = [list(sequence) for sequence in sequences if sequence]
+    merged = []
+    while queues:
+        for queue in queues:
+            merged.extend(queue[:chunk])
+            del queue[:chunk]
+        queues = [queue for queue in queues if queue]
+    return merged
+
+
+def concat(sequences):
+    return [line for sequence in sequences for line in sequence]
+
+
+def spacer(port, idle=255):
+    if port == "smp":
+        return model.Line(0x0123456789ABCDEF, 3, 0, idle)
+    return model.Line(0x89ABCDEF, 3, 0, idle)
+
+
+@dataclass
+class Case:
+    name: str
+    streams: dict
+    accesses: list
+    built: list
+    phase_of: dict = None
+
+
+def counter_reads(lanes):
+    addresses = [model.ADDR_LOOP_GAIN, model.ADDR_COUPLING, model.ADDR_BAD_LANE, model.ADDR_BAD_DESCRIPTORS]
+    for k in range(lanes):
+        base = model.ADDR_LANE_BASE + model.ADDR_LANE_STRIDE * k
+        addresses += [base, base + 4, base + 8]
+    return addresses
+
+
+def build_packets(specs, coupling, rng):
+    return [Built(spec, coupling, rng) for spec in specs]
+
+
+def by_lane(built, lanes, part):
+    return [concat(getattr(b, part) if part != "descriptor" else b.descriptor_lines()
+                   for b in built if b.packet.lane == k) for k in range(lanes)]
+
+
+def standard_streams(built, lanes, sample_chunk=1):
+    return {
+        "dsc": interleave(by_lane(built, lanes, "descriptor"), 4),
+        "smp": interleave(by_lane(built, lanes, "window"), sample_chunk),
+        "sym": interleave(by_lane(built, lanes, "run")),
+    }
+
+
+def setup_writes(loop_gain, coupling):
+    return [model.Access(model.ADDR_ID, model.ID_BASE + 3),
+            model.Access(model.ADDR_LOOP_GAIN, loop_gain, write=True),
+            model.Access(model.ADDR_COUPLING, coupling & 0xFFFF, write=True)]
+
+
+# Cases
+
+def sustained_specs(rng, lanes):
+    specs = []
+    plans = [
+        [(0, 256, 3.25, 1800.0), (2, 64, 10.75, -2500.0), (4, 16, 7.5, 900.0), (6, 4, 20.125, -4200.0)],
+        [(1, 160, 6.875, -3100.0), (3, 32, 15.0625, 2200.0), (5, 8, 4.3125, -700.0), (0, 320, 11.5, 5200.0)],
+        [(6, 3, 8.625, 3600.0), (4, 12, 13.1875, -1500.0), (2, 64, 5.9375, 2700.0)],
+    ]
+    for lane in range(lanes):
+        for index, (sf_code, symbols, delay, frequency) in enumerate(plans[lane % 3]):
+            specs.append(Packet(
+                lane=lane, number=0x0040 * (lane + 1) + index, sf_code=sf_code, symbols=symbols,
+                delay=delay, frequency=frequency,
+                delay_error=float(rng.choice([-1, 1]) * rng.uniform(0.1, 0.45)),
+                frequency_error=float(rng.choice([-1, 1]) * rng.uniform(40, 160)),
+                phase=float(rng.uniform(0, 1)), amplitude=float(rng.uniform(28, 44)),
+                extra_drift=float(rng.uniform(-0.004, 0.004))))
+    return specs
+
+
+def case_sustained(rng, lanes, coupling=1200, loop_gain=0x332, chunk=1, name="sustained"):
+    built = build_packets(sustained_specs(rng, lanes), coupling, rng)
+    streams = standard_streams(built, lanes, chunk)
+    return Case(name, streams, setup_writes(loop_gain, coupling), built)
+
+
+def case_bursts(rng, lanes):
+    return case_sustained(rng, lanes, coupling=-900, loop_gain=0x342, chunk=32, name="bursts")
+
+
+def pairing_plan(base):
+    numbers = [(base + i) & 0xFFFF for i in range(9)]
+    # symbols never come, window never comes, seed lost
+    plan = []
+    for i, number in enumerate(numbers):
+        seed = i not in (6,)
+        window = i not in (3,)
+        run = i not in (0,)
+        plan.append((number, seed, window, run))
+    return plan
+
+
+def case_pairing(rng, lanes):
+    coupling = 1000
+    bases = [0xFFF9, 0xFFFF, 0xFFFC, 0x0301]
+    specs, presence = [], []
+    for lane in range(lanes):
+        for index, (number, seed, window, run) in enumerate(pairing_plan(bases[lane % 4])):
+            spec = Packet(lane=lane, number=number, sf_code=int(rng.integers(0, 7)), symbols=0,
+                          delay=float(rng.uniform(2, 40)), frequency=float(rng.uniform(-4000, 4000)),
+                          delay_error=float(rng.uniform(-0.3, 0.3)), frequency_error=float(rng.uniform(-100, 100)),
+                          phase=float(rng.uniform(0, 1)))
+            sf = 1 << (spec.sf_code + 2)
+            spec.symbols = max(1, (64 * int(rng.integers(4, 7))) // sf)
+            specs.append(spec)
+            presence.append((seed, window, run))
+    built = build_packets(specs, coupling, rng)
+    descriptors = [[] for _ in range(lanes)]
+    windows = [[] for _ in range(lanes)]
+    runs = [[] for _ in range(lanes)]
+    for b, (seed, window, run) in zip(built, presence):
+        if seed:
+            descriptors[b.packet.lane] += b.descriptor_lines()
+        if window:
+            windows[b.packet.lane] += b.window
+        if run:
+            runs[b.packet.lane] += b.run
+    streams = {"dsc": interleave(descriptors, 4), "smp": interleave(windows), "sym": interleave(runs)}
+    return Case("pairing", streams, setup_writes(0x342, coupling), built)
+
+
+def good_packet(rng, lane, number, sf_code=None, symbols=None, **fields):
+    sf_code = int(rng.integers(0, 7)) if sf_code is None else sf_code
+    sf = 1 << (sf_code + 2)
+    if symbols is None:
+        symbols = max(1, (64 * int(rng.integers(4, 7))) // sf)
+    values = dict(lane=lane, number=number, sf_code=sf_code, symbols=symbols,
+                  delay=float(rng.uniform(2, 60)), frequency=float(rng.uniform(-4000, 4000)),
+                  delay_error=float(rng.uniform(-0.3, 0.3)), frequency_error=float(rng.uniform(-100, 100)),
+                  phase=float(rng.uniform(0, 1)))
+    values.update(fields)
+    return Packet(**values)
+
+
+def case_descriptors(rng, lanes):
+    coupling = 800
+    specs = [
+        good_packet(rng, 0, 0x0010, descriptor_length=3),
+        good_packet(rng, 0, 0x0011),
+        good_packet(rng, 0, 0x0012),
+        good_packet(rng, 0, 0x0013, descriptor_length=5),
+        good_packet(rng, 0, 0x0014),
+        good_packet(rng, 0, 0x0015),
+        good_packet(rng, 1, 0x0020, descriptor_sf_code=7),
+        good_packet(rng, 1, 0x0021),
+        good_packet(rng, 1, 0x0022),
+    ]
+    overflow = [good_packet(rng, 2, 0x0100 + i) for i in range(33)]
+    built = build_packets(specs + overflow, coupling, rng)
+    ordinary = [b for b in built if b.packet.lane != 2]
+    crowded = [b for b in built if b.packet.lane == 2]
+    tracked = [b for b in crowded if b.packet.number in (0x011E, 0x011F)]
+
+    # Queue the 33 seeds of lane 2 before any of its windows or runs can arrive
+    dsc = concat(b.descriptor_lines() for b in crowded)
+    dsc += [model.Line(0x00000000, 3, 0), model.Line(0x11111111, 3, 0), model.Line(0x22222222, 3, 0),
+            model.Line(0x33333333, 3, 1)]
+    dsc += interleave([concat(b.descriptor_lines() for b in ordinary if b.packet.lane == k) for k in (0, 1)], 4)
+    smp = [spacer("smp"), spacer("smp"), spacer("smp"),
+           model.Line(0x0000_0004_0000_0005 | (0x0003 << 48), 3, 1), spacer("smp", 0)]
+    smp += interleave([concat(b.window for b in ordinary if b.packet.lane == k) for k in (0, 1)]
+                      + [concat(b.window for b in tracked)])
+    sym = [spacer("sym"), spacer("sym"), spacer("sym"), model.Line(0x0001_0005, 3, 1)]
+    sym += interleave([concat(b.run for b in ordinary if b.packet.lane == k) for k in (0, 1)]
+                      + [concat(b.run for b in tracked)])
+    streams = {"dsc": dsc, "smp": smp, "sym": sym}
+    return Case("descriptors", streams, setup_writes(0x342, coupling), built)
+
+
+def case_edges(rng, lanes):
+    coupling = 1200
+    specs = [
+        # window ends before the drifted delay needs it
+        good_packet(rng, 0, 0x0700, sf_code=0, symbols=256, delay=30.5, frequency=9000.0,
+                    frequency_error=60.0, extra_drift=0.03),
+        # symbol run cut by an early header
+        good_packet(rng, 0, 0x0701, sf_code=0, symbols=160, sent_words=6),
+        good_packet(rng, 0, 0x0702),
+        # delay seed 0 with a negative drift
+        good_packet(rng, 1, 0x0800, sf_code=1, symbols=96, delay=0.06, delay_error=-0.06,
+                    frequency=-20000.0, frequency_error=-80.0, extra_drift=-0.02),
+        # N = 0
+        good_packet(rng, 1, 0x0801, sf_code=0, symbols=15),
+        good_packet(rng, 1, 0x0802),
+        # window cut by an early header
+        good_packet(rng, 2, 0x0900, sf_code=2, symbols=48, sent_beats=200),
+        good_packet(rng, 2, 0x0901),
+    ]
+    built = build_packets(specs, coupling, rng)
+    first = built[0]
+    first.declared_beats = (128 * (first.subblocks - 1) + int(first.packet.delay) + 70) // 4
+    first.window[0].data = (first.window[0].data & ~(0xFFFFFFFF << 16)) | (first.declared_beats << 16)
+    del first.window[1 + first.declared_beats:]
+
+    # Stray beats and words before the first header, and one beat after a full window
+    windows = by_lane(built, lanes, "window")
+    runs = by_lane(built, lanes, "run")
+    windows[1] = [model.Line(0x7F7F_8080_0101_FEFE, 1, 0), model.Line(0x0102_0304_0506_0708, 1, 0)] + windows[1]
+    after = 1 + built[3].declared_beats
+    windows[1].insert(2 + after, model.Line(0x1111_2222_3333_4444, 1, 0))
+    runs[1] = [model.Line(0xFFFF_0000, 1, 0)] + runs[1]
+    streams = {
+        "dsc": interleave(by_lane(built, lanes, "descriptor"), 4),
+        "smp": interleave(windows),
+        "sym": interleave(runs),
+    }
+    return Case("edges", streams, setup_writes(0x342, coupling), built)
+
+
+def case_gain_change(rng, lanes):
+    coupling = 1500
+    specs = [good_packet(rng, 0, 0x0A00, sf_code=1, symbols=384, delay=12.3, frequency=3000.0,
+                         delay_error=0.35, frequency_error=150.0),
+             good_packet(rng, 0, 0x0A01, sf_code=3, symbols=96, delay=5.8, frequency=-2600.0,
+                         delay_error=-0.3, frequency_error=-120.0)]
+    built = build_packets(specs, coupling, rng)
+    accesses = setup_writes(0x342, coupling)
+    accesses += [
+        model.Access(model.ADDR_LOOP_GAIN, 0x231, write=True, triggered=True, lane=0, record=6),
+        model.Access(model.ADDR_COUPLING, (-700) & 0xFFFF, write=True, triggered=True, lane=0, record=13),
+        model.Access(model.ADDR_LOOP_GAIN, 0x453, write=True, triggered=True, lane=0, record=60),
+    ]
+    return Case("gain_change", standard_streams(built, lanes), accesses, built)
+
+
+def case_reset(rng, lanes):
+    coupling = 1100
+    phase0 = [good_packet(rng, k, 0x0200 + 16 * k + i, symbols=None) for k in range(lanes) for i in range(2)]
+    phase1 = [good_packet(rng, k, 0x0100 + 16 * k + i, symbols=None) for k in range(lanes) for i in range(2)]
+    built0 = build_packets(phase0, coupling, rng)
+    built1 = build_packets(phase1, 0, rng)
+    streams0 = standard_streams(built0, lanes)
+    streams1 = standard_streams(built1, lanes)
+    streams = {port: streams0[port] + [model.Line(reset=True)] + streams1[port] for port in model.PORTS}
+    return Case("reset", streams, setup_writes(0x233, coupling), built0 + built1,
+                phase_of={id(b): (0 if b in built0 else 1) for b in built0 + built1})
+
+
+def case_deadlock(rng, lanes):
+    coupling = 600
+    hoarder = [good_packet(rng, 1, 0x0010 + i, sf_code=0, symbols=1024, descriptor_symbols=64,
+                           delay=float(rng.uniform(2, 20))) for i in range(5)]
+    starved = [good_packet(rng, 0, 0x0020, sf_code=0, symbols=64, delay=9.5),
+               good_packet(rng, 0, 0x0021, sf_code=0, symbols=256, delay=14.25)]
+    built = build_packets(hoarder + starved, coupling, rng)
+    lane1 = built[:5]
+    lane0 = built[5:]
+    streams = {
+        "dsc": concat(b.descriptor_lines() for b in built),
+        "smp": concat(b.window for b in lane0) + concat(b.window for b in lane1),
+        "sym": concat(b.run for b in lane1) + concat(b.run for b in lane0),
+    }
+    return Case("deadlock", streams, setup_writes(0x342, coupling), built)
+
+
+def case_idle(rng, lanes):
+    coupling = 900
+    specs = [good_packet(rng, 0, 0x0C00 + i, sf_code=int(rng.integers(0, 4)), symbols=None) for i in range(4)]
+    for spec in specs:
+        sf = 1 << (spec.sf_code + 2)
+        spec.symbols = (64 * 10) // sf
+    built = build_packets(specs, coupling, rng)
+    gaps = [1000, 3000, 2000]
+    smp = list(built[0].window)
+    for previous, following, gap in zip(built, built[1:], gaps):
+        wait = gap + SUBBLOCK_CYCLES * previous.subblocks - previous.declared_beats
+        lines = [model.Line(line.data, line.lane, line.flag) for line in following.window]
+        for line in lines:
+            line.idle = min(255, wait)
+            wait -= line.idle
+            if wait <= 0:
+                break
+        smp += lines
+    streams = {"dsc": concat(b.descriptor_lines() for b in built), "smp": smp,
+               "sym": concat(b.run for b in built)}
+    return Case("idle", streams, setup_writes(0x342, coupling), built)
+
+
+CASES = {
+    "sustained": case_sustained,
+    "bursts": case_bursts,
+    "pairing": case_pairing,
+    "descriptors": case_descriptors,
+    "edges": case_edges,
+    "gain_change": case_gain_change,
+    "reset": case_reset,
+    "deadlock": case_deadlock,
+    "idle": case_idle,
+}
+
+
+# Writing
+
+def record_lines(records_per_lane):
+    # interleave the lanes to mimic arrival; only each lane's own order matters
+    queues = [[(b0, b1, lane) for b0, b1 in records] for lane, records in enumerate(records_per_lane)]
+    return [(b0 | (b1 << 64) | (lane << 128)) for b0, b1, lane in interleave(queues)]
+
+
+def estimate_cycles(case, records, lanes):
+    per_lane = [0] * lanes
+    for phase in records:
+        for lane, lane_records in enumerate(phase):
+            per_lane[lane] += len(lane_records) * SUBBLOCK_CYCLES
+    smp = case.streams["smp"]
+    transfer = sum(1 + line.idle for line in smp)
+    return max(max(per_lane), transfer) + 400
+
+
+def write_case(case, folder, lanes, check_orders=True):
+    folder.mkdir(parents=True, exist_ok=True)
+    records, registers, blocks = model.run_case(case.streams, case.accesses, lanes)
+
+    differing = []
+    if check_orders:
+        for order in ("dsc_first", "dsc_last", "smp_last", "sym_last"):
+            other_records, other_registers, _ = model.run_case(case.streams, case.accesses, lanes, order=order)
+            if other_records != records or other_registers != registers:
+                differing.append(order)
+
+    for port in model.PORTS:
+        model.write_hex(folder / f"{port}.hex", port, [model.encode_line(port, line) for line in case.streams[port]])
+    words = []
+    for phase, phase_records in enumerate(records):
+        if phase:
+            words.append(1 << 130)
+        words += record_lines(phase_records)
+    model.write_hex(folder / "rec.hex", "rec", words)
+
+    accesses = list(case.accesses)
+    accesses += [model.Access(address, registers[address], after=True) for address in counter_reads(lanes)]
+    model.write_hex(folder / "apb.hex", "apb", [model.encode_access(access) for access in accesses])
+
+    summary = {
+        "records": sum(len(lane) for phase in records for lane in phase),
+        "records_per_lane": [sum(len(phase[k]) for phase in records) for k in range(lanes)],
+        "smp": len(case.streams["smp"]),
+        "dsc": len(case.streams["dsc"]),
+        "sym": len(case.streams["sym"]),
+        "cycles": estimate_cycles(case, records, lanes),
+        "differing": differing,
+        "most_seeds": max(lane.most_seeds for block in blocks for lane in block.lanes),
+        "clipped": sum(b.clipped for b in case.built),
+    }
+    return records, registers, summary
+
+
+def tracking_report(case, records):
+    lines = []
+    for b in case.built:
+        phase = case.phase_of[id(b)] if case.phase_of else len(records) - 1
+        mine = [(b0, b1) for b0, b1 in records[phase][b.packet.lane]
+                if (b0 & 0xFFFF) == (b.packet.number & 0xFFFF)]
+        if not mine:
+            continue
+        errors = b.errors(mine)
+        first_delay = b.packet.delay_error
+        lines.append(f"    lane {b.packet.lane} packet {b.packet.number:#06x} N {len(mine):3d}: "
+                     f"delay error {first_delay:+.3f} -> {errors[-1][0]:+.3f} samples, "
+                     f"frequency error {b.seed[1] - b.packet.frequency:+7.1f} -> {errors[-1][1]:+7.1f}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the Moresca-TRK test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--verbose", action="store_true", help="print the tracking errors of every packet")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+
+    failures = 0
+    print(f"{'case':12s} {'seconds':>7s} {'records':>7s} {'smp':>6s} {'dsc':>5s} {'sym':>5s} {'cycles':>7s}  notes")
+    for name in names:
+        started = time.perf_counter()
+        rng = np.random.default_rng([0x4D54, list(CASES).index(name)])
+        case = CASES[name](rng, arguments.lanes)
+        records, _, summary = write_case(case, arguments.out / name, arguments.lanes)
+        seconds = time.perf_counter() - started
+        notes = []
+        if summary["differing"]:
+            notes.append("order-dependent under " + ",".join(summary["differing"]))
+        if summary["clipped"]:
+            notes.append(f"{summary['clipped']} clipped samples")
+        print(f"{name:12s} {seconds:7.2f} {summary['records']:7d} {summary['smp']:6d} {summary['dsc']:5d} "
+              f"{summary['sym']:5d} {summary['cycles']:7d}  {'; '.join(notes)}")
+        if arguments.verbose:
+            print("\n".join(tracking_report(case, records)))
+        if summary["cycles"] > 150000:
+            print(f"  {name}: estimated {summary['cycles']} cycles, over the 150,000 budget")
+            failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
