@@ -301,7 +301,8 @@ A descriptor is dropped and counted once in ``BAD_DESCRIPTORS`` when
 word lacks ``dsc_last`` (the following words of that lane are then
 dropped up to and including the next word with ``dsc_last``), or when
 its spreading-factor code is 7. A good descriptor is stored as a seed in
-its lane's region of the seed queue, which holds 32 seeds. A descriptor
+its lane's region of the seed queue, which holds 32 seeds. A seed keeps
+its place in the region until its packet starts or it is discarded. A descriptor
 for a full region is dropped and counted in ``SEED_OVERFLOWS``. A region
 full of seeds does not lower the ready bit.
 
@@ -323,14 +324,17 @@ ceil(C\ :sub:`s` / 16) data words.
    * - 31:29
      - ignored
 
-Symbol j of the run sits in data word floor(j / 16), bits
+A run whose count was taken as 4,096 has 256 data words, and later data
+words are stray. Symbol j of the run sits in data word floor(j / 16), bits
 2(j mod 16)+1 : 2(j mod 16). Bit 0 of a symbol gives its I sign and bit
 1 its Q sign, where 0 stands for +1 and 1 for -1. Bits of the last word
 beyond the count are ignored.
 
 A data word that arrives when no run is open is dropped and counted in
 ``STRAY_WORDS``. A header that arrives before the declared words of the
-previous run cuts that run to 16 times the words received.
+previous run cuts that run at 16 times the words received. Its count
+C\ :sub:`s` stays as the header gave it, and a symbol at or beyond the
+cut gives a chip reference of zero.
 
 Each lane stores 4,096 symbols (256 data words) in a circular memory and
 queues up to four run headers. Ready bit k needs room in both.
@@ -344,7 +348,8 @@ seeds, windows and runs in ascending order of packet number, modulo
 (a - b) mod 2\ :sup:`16` is 2\ :sup:`15` or more.
 
 While a lane is not tracking, it compares the number of its head seed
-with the numbers of its oldest queued window and run:
+with the numbers of its oldest queued window and run, and applies the
+first of these rules that holds:
 
 1. A window older than the head seed is discarded and counted in
    ``WINDOWS_DISCARDED``.
@@ -370,7 +375,8 @@ Sub-blocks
 
 A packet has N = floor(min(C\ :sub:`d`, C\ :sub:`s`) x SF / 64)
 sub-blocks, numbered n = 0 to N-1. Sub-block n covers packet chips 64n
-to 64n+63. A packet with N = 0 ends at once with no record. The lane
+to 64n+63. A packet with N = 0 ends at once with no record and counts in
+``PACKETS_DONE``. The lane
 keeps a delay d (signed, 12 fraction bits, 32 bits), a phase Θ
 (24 bits, in 2\ :sup:`-24` turn), a frequency f (signed, 24 bits, in
 2\ :sup:`-24` turn per sample) and an amplitude a (16 bits). At the
@@ -389,7 +395,7 @@ Sample positions
 ~~~~~~~~~~~~~~~~
 
 The prompt position of sub-block n is p\ :sub:`n` = 128n + d\ :sub:`n`
-(12 fraction bits). Its integer part is
+samples, which with 12 fraction bits is 2\ :sup:`19` n + d\ :sub:`n`. Its integer part is
 P\ :sub:`n` = p\ :sub:`n` >>> 12 and its interpolation phase is
 μ\ :sub:`n` = (p\ :sub:`n` >>> 7) mod 32. The sub-block reads the 132
 window samples P\ :sub:`n` - 2 + k, k = 0 to 131. A window sample with
@@ -554,8 +560,8 @@ A lane starts sub-block n when all of these hold:
 
 - the window samples P\ :sub:`n` - 2 to P\ :sub:`n` + 129 that lie
   inside the window have arrived,
-- the symbols of chips 64n to 64n+63 that lie inside the run have
-  arrived,
+- the symbols of chips 64n to 64n+63 that lie inside the run (below its
+  cut, if it was cut) have arrived,
 - the lane has room for the sub-block's record (each lane buffers two
   records ahead of the record queue).
 

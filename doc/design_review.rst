@@ -1,0 +1,202 @@
+Moresca-TRK design review
+=========================
+
+The design plan was reviewed against the requirements before any RTL was
+written. Each row below is a failing case worked through the plan, with
+its severity, the fix that the plan and the interface specification now
+carry, and the run that covers it. Rows 13 to 16 come from a second review
+of the revised plan. They were found by reading, and each is settled in the
+interface specification.
+
+Testbench runs are named by their test name. Flow runs record their
+figures in ``runs/``. The cases were found and fixed on paper, and none of
+the covering runs had been made when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With one ready bit on the lane-tagged ports, a lane whose symbol
+       memory is full holds back the symbols of the other lanes. Lane 0's
+       ring then fills with its next window and blocks the sample port,
+       and lane 1 starves of samples. The block deadlocks, and short of
+       that one waiting lane idles all of them.
+     - high
+     - One registered ready bit per lane on the sample, descriptor and
+       symbol ports. A sender presents beats only for lanes whose bit is
+       high.
+     - Testbench runs deadlock (that order at the smallest spreading
+       factor, with a watchdog) and held_symbols (one lane's symbols held
+       back for 20,000 cycles while the other lanes keep a period of 160
+       cycles or less).
+   * - 2
+     - A sample beat writes both ring SRAMs at once, so it waits for a
+       cycle in which neither is read. While a lane streams only half the
+       cycles qualify, and 32-beat bursts for one lane at a time stretch a
+       round to 162 to 192 cycles.
+     - medium
+     - A write queue for each SRAM. Each half of a beat is written in any
+       cycle in which its own SRAM is not read.
+     - Testbench run bursts, with 32-beat bursts for one lane at a time and
+       a period of 160 cycles or less.
+   * - 3
+     - An early-late spacing that can be set to half a sample needs three
+       interpolation phases, 192 interpolated values per sub-block and a
+       period of over 217 cycles.
+     - medium
+     - The spacing is fixed at one sample (half a chip), with no register
+       for it.
+     - Testbench run workload against the reference model at that spacing.
+       The register map has no spacing field.
+   * - 4
+     - The cubic window needs 132 samples, so a sub-block takes 129 + T
+       cycles, and a turnaround of 32 gives 161 cycles against a period of
+       160.
+     - medium
+     - The turnaround is capped at 31 cycles by design and planned at 28,
+       for a period of 157.
+     - Testbench run workload, over delays of both sample alignments,
+       reporting the period and the longest turnaround.
+   * - 5
+     - Seeds, windows and symbol runs paired by arrival order. A dropped
+       descriptor, a 33rd seed for one lane or a core reset in mid-packet
+       shifts the pairing of every later packet on that lane.
+     - high
+     - Packet numbers in the descriptor, the window header and the symbol
+       run header. A lane pairs by number, and discards and counts what
+       does not match. After a core reset alone the sources restart at a
+       header, and a record cut after its first beat has no ``est_last``.
+     - Testbench runs descriptors (3-word and 5-word descriptors, and 33
+       queued for one lane) and resets (``rst_n`` asserted in mid symbol
+       run), each followed by two good packets whose records match the
+       model.
+   * - 6
+     - The APB side saw a core reset only as a missing acknowledge, so
+       accesses hung or ended without error. A ``presetn`` during a write
+       cleared the held data while the core still saw the request, and
+       wrote 0 into a loop gain.
+     - high
+     - A synchronizer of ``rst_n`` in the ``pclk`` domain ends accesses
+       that need the core with ``pslverr`` and abandons a waiting
+       handshake. The registers that hold crossing data have no reset.
+     - Testbench run resets, with each reset asserted alone at 1 ns steps
+       across a write and a read handshake, and ``rst_n`` held low for
+       10,000 cycles while all accesses end in ``pslverr`` within the
+       stated time.
+   * - 7
+     - The lane clock gate, enabled only while a packet was held, also
+       stopped the write queue, write pointers, fill count and start
+       condition, so the lane could never wake. A last record waiting on
+       ``est_ready`` lost its clock.
+     - high
+     - The wake-up logic and the record output register stay on the
+       ungated clock. The enable covers a pending seed hand-off, a packet
+       in progress and a waiting record, and rises a cycle before the first
+       seed word reaches a gated register.
+     - Testbench run idle (gaps of 1,000 cycles or more between packets on
+       one lane, and a last record held across the packet end by
+       ``est_ready`` low), on RTL and in gate-level simulation.
+   * - 8
+     - A shrink of 48/55 of the height (a strip of 114.545 µm) leaves the
+       kept west and east Metal3 pins 0.175 µm off their tracks in revision
+       B.
+     - medium
+     - The strip is a multiple of 30.24 µm, a whole number of rows and of
+       Metal3 tracks.
+     - Pin-identity script, which also checks that each kept pin lies on
+       its track in both revisions. DRC of revision B at sign-off.
+   * - 9
+     - Utilization taken from the scan netlist leaves out the 15 to 20%
+       that repair and the clock tree add. Routed utilization then reads
+       about 52% and 60%, and lane 0's column in the band of revision B
+       reaches a density of 70 to 80%.
+     - high as found
+     - Utilization is defined once, on the frozen scan netlist as placed
+       before repair. That is what 48% at freeze measures, and both
+       revisions share it. Routed utilization and the density of each lane
+       column are reported as well, and revision B's placement is judged
+       on them.
+     - Floorplan check in CI. Global placement and route of each revision,
+       with per-column density and overflow in ``runs/``.
+   * - 10
+     - Without a full-adder cell, a cubic Farrow interpolator on each
+       sample needs six multipliers in each lane. A lane then reaches
+       12,000 cells and three lanes 41,000, and the sizing rule would
+       choose two lanes.
+     - medium
+     - Interpolation after correlation. Six accumulators at integer
+       offsets, and the cubic weights applied once per sub-block. A trial
+       synthesis of one lane checks the unit budgets before the lane count
+       is set.
+     - First synthesis, with the cell count of each module and the
+       lane-count decision in ``runs/``.
+   * - 11
+     - Revision B's outline is 4.6:1 against about 4:1.
+     - low
+     - None. Revision B follows from revision A by a full-length strip at
+       55%, which fixes its aspect ratio at 4 x 55/48. Revision A is 4:1.
+     - Floorplan check in CI, which reports the aspect ratio of both
+       revisions.
+   * - 12
+     - SRAM capture registers within 30 µm of the data pins cannot stand
+       outside a 40 µm halo.
+     - low
+     - The capture registers sit in the first rows beyond the halo, within
+       60 µm. The extra wire costs about 10 ps.
+     - Slow-corner slack of every SRAM read path after placement and after
+       routing, in ``runs/``.
+   * - 13
+     - Pairing by equal packet numbers only. One packet that never decodes
+       keeps its seed at the head, and the lane discards all later windows
+       and symbol runs.
+     - high
+     - Packet numbers ascend modulo 2\ :sup:`16` in each lane. A window or
+       run older than the head seed is discarded, and a newer one discards
+       the head seed.
+     - Testbench run pairing.
+   * - 14
+     - Ready leaves the block late and valid must arrive early, so a sender
+       cannot choose its beat from the ready bits of the same cycle. A beat
+       held for a full lane could also deadlock two lanes.
+     - high
+     - A beat whose ready bit is low does not transfer and may be
+       withdrawn. The sender may present another lane's beat in the next
+       cycle, and the block never relies on a beat being held.
+     - Testbench runs deadlock and backpressure, whose drivers choose beats
+       from the previous cycle's ready bits.
+   * - 15
+     - The core-in-reset flag asserted asynchronously into running
+       ``pclk`` logic (``pready``, ``pslverr`` and the handshake state).
+     - high
+     - The flag passes two more ``pclk`` flip-flops before any logic uses
+       it. A new handshake starts only when the synchronized acknowledge is
+       low.
+     - Testbench run resets, with ``rst_n`` swept in 1 ns steps across a
+       read and a write handshake. Crossing check of sign-off.
+   * - 16
+     - A window that ends before the drifted delay needs its last samples
+       hung the lane, or mixed in samples of the next packet.
+     - high
+     - The window header carries its length in beats. Samples outside the
+       window read as zero, so the lane does not wait for them.
+     - Testbench run edges.
+
+The review also checked these parts of the plan and found them sound:
+
+- the packing of the ring, symbol and queue memories,
+- code alignment across sub-block edges,
+- the pin orientation of the SRAMs (R0 in the north strip, MX in the south),
+- the SRAM read budget at the slow corner and the input hold with the
+  early SRAM clock,
+- the pin counts of each edge within the kept band,
+- the port budgets against the period,
+- spine stages of about 1 mm,
+- 16 scan chains of about 470 flip-flops shifting at 25 MHz,
+- the static drop of the planned grid,
+- a four-lane north strip (3,703 µm) within a 4:1 core.

@@ -1,0 +1,552 @@
+Moresca-TRK design plan
+=======================
+
+Moresca-TRK is the bank of decision-directed delay and frequency trackers
+in the E-SSA satellite IoT gateway demodulator. It sits between the
+chip-window memory controller to the north and the interference canceller
+to the south. It is built on IHP SG13G2, and its core clock of 122.88 MHz
+is 32 times the chip rate of 3.84 Mcps.
+
+The preamble detector seeds the delay, frequency, phase and amplitude of
+each packet. Once a packet has decoded, the remodulator sends its QPSK code
+symbols. A lane re-spreads these symbols with the packet's scrambling code,
+derotates the packet's buffered chip window with an NCO, and correlates
+prompt, early and late over 64-chip sub-blocks at the interpolated delay.
+After each sub-block the lane updates its coupled delay and frequency loops
+and sends an estimate record to the canceller.
+
+What you see at the ports and registers, and the arithmetic of a lane, are
+given in the interface specification. This plan gives the structure behind
+them and derives the main sizes and budgets. The cell counts are estimates
+until the first synthesis, and no figure in this document has yet been
+taken from synthesis or layout.
+
+Lanes and units
+---------------
+
+The lane count L (the parameter ``NUM_LANES``) sets the size of the block.
+Three lanes are planned. Each lane tracks one packet at a time, and the
+shared units sit at the ends and at the centre of the block.
+
+.. list-table:: Cell budget (estimates)
+   :header-rows: 1
+
+   * - Unit
+     - Cells per lane
+     - Shared cells
+   * - Sample router and chip-window buffers
+     - 600
+     - 900
+   * - Re-spreader
+     - 450
+     -
+   * - Derotator (NCO, sine table, complex multiply)
+     - 2,200
+     -
+   * - Correlator bank (six offset accumulators)
+     - 1,200
+     -
+   * - Interpolator (cubic weights on the accumulators)
+     - 1,100
+     -
+   * - Loop update engine
+     - 2,900
+     -
+   * - Lane control, clock gate and reset
+     - 400
+     - 300
+   * - Descriptor dispatch and seed queue
+     -
+     - 1,400
+   * - APB registers and clock-domain crossing
+     -
+     - 1,800
+   * - Record queue and estimate port
+     -
+     - 700
+   * - Total for three lanes
+     - 26,550
+     - 5,100
+
+The kit has no full-adder cell, so a multiplier of 8 x 10 bits costs about
+360 cells. A cubic Farrow interpolator on each sample would need six such
+multipliers in each lane and bring a lane to about 12,000 cells. The delay,
+phase and frequency are fixed within a sub-block, so interpolation commutes
+with correlation. The correlator bank therefore accumulates at six integer
+sample offsets, and the interpolator applies the cubic weights to the six
+sums once per sub-block.
+
+About 7,500 flip-flops are expected. With scan flip-flops of 64 µm² each,
+the standard cells take about 0.75 mm².
+
+Lane count
+~~~~~~~~~~
+
+L is chosen from 2, 3 and 4 after the first synthesis, as the count whose
+total comes nearest 31,500 cells. Lane tags stay two bits wide for all
+lane counts, and throughput is in proportion to L. With the budget above a
+lane costs 8,850 cells and the shared units 5,100.
+
+.. list-table:: Lane count (estimates)
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Macros
+     - Chip-rate multiple at 157 cycles
+   * - 2
+     - 22,800
+     - 8
+     - 26.1
+   * - 3
+     - 31,650
+     - 11
+     - 39.1
+   * - 4
+     - 40,500
+     - 14
+     - 52.2
+
+The first synthesis records the cell count of each module in ``runs/``,
+together with the lane count that follows from it.
+
+Lane pipeline
+-------------
+
+A lane consumes one sample a cycle. Ring word w holds samples 2w and 2w+1,
+and even and odd words sit in separate SRAMs, so a 64-bit sample beat
+writes both SRAMs at the same address. While a lane streams, its reads
+alternate between the two SRAMs, and each SRAM is read one cycle in four.
+Reads take priority. Each SRAM has a small write queue, and each half of a
+beat is written in any cycle in which its own SRAM is not read. The read
+data is registered at the macro's pins with no logic in between.
+
+Early and late lie one sample (half a chip) either side of prompt. The
+correlator bank accumulates the re-spread, derotated samples at the six
+integer offsets -2 to +3 around the prompt position of each chip, and each
+sample feeds the three accumulators of its own parity. A sub-block
+therefore reads 132 samples.
+
+Turnaround
+~~~~~~~~~~
+
+The loops need the estimates of sub-block n before sub-block n+1 can start,
+so sub-blocks do not overlap. The turnaround T runs from the cycle in which
+the last sample of sub-block n is read from its SRAM to the cycle in which
+the first sample of sub-block n+1 enters the derotator with the updated
+estimates. The specification's limit is 32 cycles.
+
+.. list-table:: Planned turnaround
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cumulative
+   * - Read data registered at the macro
+     - 1
+     - 1
+   * - Sample select and window
+     - 1
+     - 2
+   * - Derotator (phase lookup, complex multiply)
+     - 3
+     - 5
+   * - Despread and accumulate
+     - 2
+     - 7
+   * - Interpolator (prompt, then early and late)
+     - 3
+     - 10
+   * - Early-late power, and CORDIC vectoring of the prompt for phase and
+       amplitude
+     - 8
+     - 18
+   * - Phase difference, normalization and loop filters
+     - 4
+     - 22
+   * - Next start address, fraction and NCO load
+     - 2
+     - 24
+   * - First read of the next sub-block to the derotator
+     - 4
+     - 28
+
+The 132 samples enter the derotator one a cycle, and each is read about two
+cycles before it enters. A sub-block therefore takes 129 + T cycles. The
+specification's period of 160 cycles caps T at 31 cycles, one below its
+limit on the turnaround. The planned 28 cycles give a period of 157.
+
+A lane that finishes 64 chips every P cycles, at 32 cycles a chip, tracks
+2,048 / P times the chip rate. The specification asks for 12.8 per lane
+(P = 160). The plan gives 13.04 per lane (P = 157), or 39.1 for three
+lanes.
+
+A lane that finds its ring short of samples, its symbols missing or no room
+for its record waits at the sub-block boundary. Period and turnaround are
+counted only over sub-blocks that did not wait. The record of sub-block n
+is written to the record queue outside this loop. The testbench's sustained
+workload reports the mean period, the longest turnaround and the chip-rate
+multiple, and sign-off holds them to the limits above.
+
+Memories
+--------
+
+Each lane has three single-port SRAMs and two more are shared, so the block
+holds 3L + 2 macros. Each macro sits behind a wrapper in ``rtl/`` that
+ties the bit mask high, ties ``A_DLY`` to 1 and holds the BIST port idle.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (µm)
+     - Contents
+   * - Ring, even words
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1 per lane
+     - 416.64 x 191.34
+     - samples 4m and 4m+1
+   * - Ring, odd words
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1 per lane
+     - 416.64 x 191.34
+     - samples 4m+2 and 4m+3
+   * - Symbols
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 1 per lane
+     - 236.80 x 191.34
+     - 8 QPSK symbols a word, 4,096 a packet
+   * - Seed queue
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 784.48 x 118.78
+     - a 64-word region for each lane tag, 2 words a seed
+   * - Record queue
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 784.48 x 118.78
+     - one FIFO of 2-word records
+
+For three lanes the eleven macros take 0.80 mm².
+
+Floorplan
+---------
+
+The outline is about 4:1. Utilization is the standard-cell area of the
+frozen scan netlist, as placed before timing repair and clock tree, plus
+the macro area, over the core area. Both revisions share that netlist, so
+their utilizations compare directly. Repair and the clock tree add about 15
+to 20% to the cell area, so the floorplan check also reports utilization
+after routing and the placement density of each lane column.
+
+.. list-table:: Main sizes (three lanes)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard-cell area, from the first synthesis
+     - estimate of the cell budget
+     - 0.75 mm² (estimate)
+   * - Macro area
+     - 6 x 416.64 x 191.34 + 3 x 236.80 x 191.34 + 2 x 784.48 x 118.78 µm²
+     - 0.80 mm²
+   * - Core area, revision A
+     - (0.75 + 0.80) / 0.48
+     - 3.23 mm²
+   * - Core outline, revision A
+     - 4:1 at 3.23 mm²
+     - about 3,600 x 900 µm
+   * - Strip height
+     - 191.34 µm macro + 40 µm halo
+     - 231.34 µm
+   * - Band between the strips, revision A
+     - 900 - 2 x 231.34
+     - 437 µm
+   * - North strip
+     - 6 x 416.64 + 370 µm centre gap
+     - 2,870 µm
+   * - Shrink strip
+     - 4 x 30.24, against 900 x 7/55 = 114.5
+     - 120.96 µm
+   * - Core outline, revision B
+     - 900 - 120.96
+     - about 3,600 x 779 µm
+   * - Utilization, revision B
+     - 48% x 900 / 779.04
+     - 55.4%
+   * - Aspect ratio, revision B
+     - 3,600 / 779
+     - 4.6:1
+   * - Band between the strips, revision B
+     - 779.04 - 2 x 231.34
+     - 316 µm
+
+The first row is the plan's estimate. The outline is set again from the
+figures of the first synthesis and frozen at RTL freeze, and the rows that
+depend on the cell area are recomputed then.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North strip
+     - The two ring SRAMs of each lane above the lane's column, in
+       orientation R0 so that their pins face south. A gap of about 370 µm
+       at the centre holds the sample pins and the router.
+   * - South strip
+     - Macros in orientation MX so that their pins face north. The seed
+       queue is at the west end below dispatch, and the record queue is at
+       the centre with the estimate pins in the gap beside it. The symbol
+       SRAM of each lane lies below the lane's column.
+   * - Middle band
+     - Lane columns from lane 0 in the west to lane L-1 in the east.
+       Dispatch is at the west end. The APB block and the clock and reset
+       entry are at the east end.
+
+Macros are placed flush with the core's north and south edges, with 40 µm
+halos as placement keep-outs. The pins of these SRAMs all lie on one long
+edge, which faces the band in both strips. The strips block Metal1 to
+Metal4, so the SRAM buses leave the strips only through their pin faces.
+
+With three lanes the north strip holds six ring macros (2,500 µm) and the
+centre gap, 2,870 µm in all, and the gap falls between the two ring macros
+of lane 1. The remaining 720 µm of the edge lies at the two ends, above
+dispatch and the APB block. A fourth lane would widen the north strip to
+3,703 µm, which still fits the core of about 4,050 x 1,010 µm that four
+lanes need. The south strip holds 2,279 µm of macros, and the rest of its
+length holds rows.
+
+The router's write spine runs west and east along the pin face of the north
+strip, and the dispatch and record spines run along the pin face of the
+south strip. Each spine has a register stage at each lane column
+boundary, so no single-cycle path is longer than one column, about 1 mm.
+Lane-local signals stay within the lane's column. The capture registers of
+the SRAM reads sit in the first rows beyond the halo, within 60 µm of the
+data pins.
+
+North and south pins are on Metal4, and west and east pins on Metal3. The
+sample pins sit in the centre gap of the north strip, above the router,
+and the estimate pins sit on the south edge beside the record queue.
+Descriptor and symbol pins are on the west edge beside dispatch. APB,
+clock, reset and test pins are on the east edge. West and east pins lie
+within the band of revision B, so they keep their positions in both
+revisions. The east edge carries the most pins, 123 for three lanes, which
+take about 250 µm of the 316 µm at a spacing of 2 µm.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - functional
+     - 8.138 ns (122.88 MHz)
+     - 0.25 ns, 50 ps
+   * - ``pclk``
+     - functional, asynchronous to ``clk``
+     - 20 ns (50 MHz)
+     - 0.25 ns, 50 ps
+   * - ``clk`` and ``pclk``
+     - scan shift, with ``test_mode`` and ``scan_en`` high
+     - 40 ns (25 MHz)
+     - 0.25 ns, 50 ps
+
+Lane clock gate
+~~~~~~~~~~~~~~~
+
+Each lane has one clock gate, a wrapper around ``sg13g2_slgcp_1`` that
+``scan_en`` forces on. The gate covers the derotator, correlator bank,
+interpolator and loop update engine. The parts of a lane that must follow
+traffic while it is idle stay on the ungated clock:
+
+- the write queues, and the ring and symbol write pointers,
+- the fill counts, header matching and start condition,
+- the seed hand-off and the record output register,
+- the enable register of the gate.
+
+The SRAMs and the router are also ungated. The enable is registered. It is
+high while a seed hand-off is pending, a packet is in progress or a record
+is waiting, and it rises one cycle before the first seed word reaches a
+gated register.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM read paths set the clock. At the slow corner the 512x32 macro
+gives its data 6.38 to 6.52 ns after its clock, or about 6.85 ns with the
+5% derate. The capture registers must therefore sit next to the data pins,
+and the clock tree clocks every SRAM no later than its neighbouring
+registers and up to 0.5 ns ahead of them.
+
+.. list-table:: SRAM read budget at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock period
+     - 8.138
+   * - Setup uncertainty
+     - -0.25
+   * - Access time with 5% derate (6.52 x 1.05)
+     - -6.85
+   * - Left for the wire and the capture register
+     - 1.04
+   * - Setup of the capture flip-flop (0.13 to 0.32 ns in the kit's
+       Liberty, by slew)
+     - about -0.25
+   * - Left for the wire
+     - about 0.8
+
+The budget leaves out the early SRAM clock, which adds up to 0.5 ns.
+Placing the capture registers beyond the 40 µm halo, within 60 µm of the
+pins rather than 30 µm, costs about 10 ps of wire delay.
+
+The same macros need 0.85 to 1.05 ns of hold on address and data at the
+slow corner. An SRAM clocked ahead of the registers that drive it gains
+that advance as hold margin, and hold buffers cover the rest. The early
+clock therefore serves both the read path and the hold on the inputs. The
+write paths give up the same advance in setup, which they can afford
+because the macros' setup on address and data is negative (about -0.7 ns
+at the slow corner).
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification gives each interface's outside share, the part of the
+period that the neighbouring block and the wire to it take, in both
+directions. The inside share is the period less the setup uncertainty and
+the outside share. It holds the wire between pin and port register, the
+register's delay or setup, and the clock latency at that register.
+Registers on port paths stay within 300 ps of their mean clock arrival, so
+one budget serves all bits of an interface.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Period (ns)
+     - Outside share (ns)
+     - Inside share (ns)
+   * - Samples (``smp_``)
+     - ``clk``
+     - 8.138
+     - 3.7
+     - 4.188
+   * - Descriptors and symbols (``dsc_``, ``sym_``)
+     - ``clk``
+     - 8.138
+     - 3.3
+     - 4.588
+   * - Estimates (``est_``)
+     - ``clk``
+     - 8.138
+     - 4.1
+     - 3.788
+   * - APB
+     - ``pclk``
+     - 20
+     - 8
+     - 11.75
+   * - Every port in scan shift
+     - both
+     - 40
+     - 16
+     - 23.75
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between ``clk`` and ``pclk`` is a four-phase request and
+acknowledge handshake through two-flip-flop synchronizers, and the data is
+held stable while the request is high. The crossings are constrained with
+``set_max_delay 8.0`` and ``set_false_path -hold``, and no multicycle path
+is used. The bound lies below the 8.138 ns period of ``clk``. A
+synchronized request reaches the receiving logic at least one receiving
+period after it leaves, so data launched no later than the request has
+settled by then. The registers that hold crossing data have no reset, to
+avoid a reset of the sending side changing data that the other side may
+still capture.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+reset synchronizers, one for each region: each lane, dispatch, the router,
+the record queue and the APB block. The raw resets reach only those
+synchronizers. In ``test_mode`` the synchronizers are bypassed so that scan
+controls the resets.
+
+The APB block also has a synchronizer of ``rst_n`` in the ``pclk`` domain,
+asserted asynchronously, which flags that the core is in reset. Because the
+flag asserts asynchronously, it passes two more ``pclk`` flip-flops before
+any logic uses it. A new handshake starts only when the synchronized
+acknowledge is low. Both sides of a crossing return to idle when either
+side is reset.
+
+A reset of one domain alone leaves the other running. What you then see at
+the ports is given in the interface specification, sections Resets and
+Concurrent requests.
+
+Scan
+----
+
+Full scan uses 16 chains, stitched by location after placement. About
+7,500 flip-flops give chains of about 470, so a load takes about 19 µs at
+25 MHz. A chain never mixes ``clk`` and ``pclk`` registers, and no chain
+ends on the first stage of a synchronizer. ``scan_en`` forces each lane's
+clock gate on. A shift simulation covers all 16 chains.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps over the rows and
+over all SRAMs, and TopMetal1 straps over the full height. The Metal5
+straps cross the macros' supply pins, which run on Metal4. The TopMetal1
+straps are the block's VDD and VSS pins. TopMetal2 is left to the chip.
+
+The static drop must stay within 2.5% of the supply on each rail (30 mV at
+1.2 V). Sign-off feeds the grid only where the chip's TopMetal2 straps cross
+the TopMetal1 pins, at an assumed pitch of 100 µm, because a grid fed along
+the whole of each strap shows almost no drop. In a hierarchy the drops of
+the levels add, so the chip's limit is shared between its own grid and the
+block's. The 2.5% is the block's share.
+
+Second revision
+---------------
+
+The canceller's next revision adds buffering and takes a full-length strip
+off the block's south edge, so the block is delivered in two outlines.
+Revision A is the 4:1 outline at 48%. Revision B removes the strip, which
+raises utilization to 55% and needs a core of 48/55 of revision A's, that
+is a strip of 7/55 of the height (114.5 µm of 900 µm).
+
+The strip is a whole number of 30.24 µm steps. That step is eight rows of
+3.78 µm and a whole number of Metal3 tracks at both the 0.42 µm pitch of
+the technology LEF and the 0.48 µm pitch of the platform's tracks, so kept
+pins stay on their tracks. For 900 µm, four steps give 120.96 µm and 55.4%.
+Utilization within half a point of 55% needs a strip of 11.9% to 13.5% of
+the height, a window of about 14 µm. The window is narrower than one step,
+so revision A's height is chosen at freeze to put a multiple of 30.24 µm
+inside it. Revision B's aspect ratio follows from revision A's, 4 x 55/48
+or about 4.6:1.
+
+The netlist is the frozen one. Macros, placement, clock tree, buffering and
+routing are redone. The north edge and its pins stay put. West and east
+pins keep their position, layer and size. South pins move with the south
+edge and keep their order and x positions. Pins are compared in the chip's
+frame, in which the north edge does not move. Both revisions must meet
+every target, and revision B has a separate sign-off configuration with
+the same limits.
+
+Revision B's band is 316 µm tall against 437 µm, so its placement is judged
+on the density of each lane column as well as on utilization.
