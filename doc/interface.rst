@@ -11,7 +11,7 @@ exactly what is written here, and the testbench checks the RTL against
 it.
 
 ``NUM_LANES`` (written L below) is the number of lanes. The delivered
-design has three. Lane tags are two bits wide for every lane count.
+design has two. Lane tags are two bits wide for every lane count.
 
 Ports
 -----

@@ -188,10 +188,14 @@ def concat(sequences):
     return [line for sequence in sequences for line in sequence]
 
 
-def spacer(port, idle=255):
+def spacer(port, lane, idle=255):
     if port == "smp":
-        return model.Line(0x0123456789ABCDEF, 3, 0, idle)
-    return model.Line(0x89ABCDEF, 3, 0, idle)
+        return model.Line(0x0123456789ABCDEF, lane, 0, idle)
+    return model.Line(0x89ABCDEF, lane, 0, idle)
+
+
+def retag(lines, lane):
+    return [model.Line(line.data, lane, line.flag) for line in lines]
 
 
 @dataclass
@@ -228,8 +232,8 @@ def standard_streams(built, lanes, sample_chunk=1):
     }
 
 
-def setup_writes(loop_gain, coupling):
-    return [model.Access(model.ADDR_ID, model.ID_BASE + 3),
+def setup_writes(lanes, loop_gain, coupling):
+    return [model.Access(model.ADDR_ID, model.ID_BASE + lanes),
             model.Access(model.ADDR_LOOP_GAIN, loop_gain, write=True),
             model.Access(model.ADDR_COUPLING, coupling & 0xFFFF, write=True)]
 
@@ -238,13 +242,15 @@ def setup_writes(loop_gain, coupling):
 
 def sustained_specs(rng, lanes):
     specs = []
+    # Balance both lanes at 88 sub-blocks each
     plans = [
-        [(0, 256, 3.25, 1800.0), (2, 64, 10.75, -2500.0), (4, 16, 7.5, 900.0), (6, 4, 20.125, -4200.0)],
-        [(1, 160, 6.875, -3100.0), (3, 32, 15.0625, 2200.0), (5, 8, 4.3125, -700.0), (0, 320, 11.5, 5200.0)],
-        [(6, 3, 8.625, 3600.0), (4, 12, 13.1875, -1500.0), (2, 64, 5.9375, 2700.0)],
+        [(0, 256, 3.25, 1800.0), (2, 64, 10.75, -2500.0), (4, 16, 7.5, 900.0), (3, 32, 15.0625, 2200.0),
+         (6, 3, 8.625, 3600.0), (4, 12, 13.1875, -1500.0)],
+        [(1, 160, 6.875, -3100.0), (6, 4, 20.125, -4200.0), (5, 8, 4.3125, -700.0), (0, 320, 11.5, 5200.0),
+         (2, 64, 5.9375, 2700.0)],
     ]
     for lane in range(lanes):
-        for index, (sf_code, symbols, delay, frequency) in enumerate(plans[lane % 3]):
+        for index, (sf_code, symbols, delay, frequency) in enumerate(plans[lane % 2]):
             specs.append(Packet(
                 lane=lane, number=0x0040 * (lane + 1) + index, sf_code=sf_code, symbols=symbols,
                 delay=delay, frequency=frequency,
@@ -258,7 +264,7 @@ def sustained_specs(rng, lanes):
 def case_sustained(rng, lanes, coupling=1200, loop_gain=0x332, chunk=1, name="sustained"):
     built = build_packets(sustained_specs(rng, lanes), coupling, rng)
     streams = standard_streams(built, lanes, chunk)
-    return Case(name, streams, setup_writes(loop_gain, coupling), built)
+    return Case(name, streams, setup_writes(lanes, loop_gain, coupling), built)
 
 
 def case_bursts(rng, lanes):
@@ -266,23 +272,24 @@ def case_bursts(rng, lanes):
 
 
 def pairing_plan(base):
-    numbers = [(base + i) & 0xFFFF for i in range(9)]
-    # symbols never come, window never comes, seed lost
+    # Lose the run of the first, the window of the fourth and the seed of the seventh
     plan = []
-    for i, number in enumerate(numbers):
-        seed = i not in (6,)
-        window = i not in (3,)
-        run = i not in (0,)
-        plan.append((number, seed, window, run))
+    for i in range(9):
+        plan.append(((base + i) & 0xFFFF, i != 6, i != 3, i != 0))
     return plan
 
 
 def case_pairing(rng, lanes):
     coupling = 1000
-    bases = [0xFFF9, 0xFFFF, 0xFFFC, 0x0301]
+    # Lane 1 climbs back to the wrap through 0x5A00 and 0xB400, because a step of half the
+    # number range or more would make the next packet older instead of newer.
+    plans = [
+        pairing_plan(0xFFF9),
+        pairing_plan(0xFFFF) + [(0x5A00, True, True, True), (0xB400, True, True, True)] + pairing_plan(0xFFFC),
+    ]
     specs, presence = [], []
     for lane in range(lanes):
-        for index, (number, seed, window, run) in enumerate(pairing_plan(bases[lane % 4])):
+        for number, seed, window, run in plans[lane % 2]:
             spec = Packet(lane=lane, number=number, sf_code=int(rng.integers(0, 7)), symbols=0,
                           delay=float(rng.uniform(2, 40)), frequency=float(rng.uniform(-4000, 4000)),
                           delay_error=float(rng.uniform(-0.3, 0.3)), frequency_error=float(rng.uniform(-100, 100)),
@@ -303,7 +310,7 @@ def case_pairing(rng, lanes):
         if run:
             runs[b.packet.lane] += b.run
     streams = {"dsc": interleave(descriptors, 4), "smp": interleave(windows), "sym": interleave(runs)}
-    return Case("pairing", streams, setup_writes(0x342, coupling), built)
+    return Case("pairing", streams, setup_writes(lanes, 0x342, coupling), built)
 
 
 def good_packet(rng, lane, number, sf_code=None, symbols=None, **fields):
@@ -328,30 +335,47 @@ def case_descriptors(rng, lanes):
         good_packet(rng, 0, 0x0013, descriptor_length=5),
         good_packet(rng, 0, 0x0014),
         good_packet(rng, 0, 0x0015),
-        good_packet(rng, 1, 0x0020, descriptor_sf_code=7),
-        good_packet(rng, 1, 0x0021),
-        good_packet(rng, 1, 0x0022),
+        good_packet(rng, 0, 0x0016, descriptor_sf_code=7),
+        good_packet(rng, 0, 0x0017),
+        good_packet(rng, 0, 0x0018),
     ]
-    overflow = [good_packet(rng, 2, 0x0100 + i) for i in range(33)]
+    overflow = [good_packet(rng, 1, 0x0100 + i) for i in range(33)]
     built = build_packets(specs + overflow, coupling, rng)
-    ordinary = [b for b in built if b.packet.lane != 2]
-    crowded = [b for b in built if b.packet.lane == 2]
+    ordinary = built[:len(specs)]
+    crowded = built[len(specs):]
     tracked = [b for b in crowded if b.packet.number in (0x011E, 0x011F)]
 
-    # Queue the 33 seeds of lane 2 before any of its windows or runs can arrive
+    # Queue the 33 seeds of lane 1 before any of its windows or runs can arrive
     dsc = concat(b.descriptor_lines() for b in crowded)
-    dsc += [model.Line(0x00000000, 3, 0), model.Line(0x11111111, 3, 0), model.Line(0x22222222, 3, 0),
-            model.Line(0x33333333, 3, 1)]
-    dsc += interleave([concat(b.descriptor_lines() for b in ordinary if b.packet.lane == k) for k in (0, 1)], 4)
-    smp = [spacer("smp"), spacer("smp"), spacer("smp"),
-           model.Line(0x0000_0004_0000_0005 | (0x0003 << 48), 3, 1), spacer("smp", 0)]
-    smp += interleave([concat(b.window for b in ordinary if b.packet.lane == k) for k in (0, 1)]
-                      + [concat(b.window for b in tracked)])
-    sym = [spacer("sym"), spacer("sym"), spacer("sym"), model.Line(0x0001_0005, 3, 1)]
-    sym += interleave([concat(b.run for b in ordinary if b.packet.lane == k) for k in (0, 1)]
-                      + [concat(b.run for b in tracked)])
+
+    # Repeat descriptors of built lanes under unbuilt tags, so that a tag taken modulo the
+    # lane count lands a 34th seed on lane 1 or breaks up the words of lane 0.
+    dsc += retag(tracked[0].descriptor_lines(), 3)
+    dsc += interleave([retag(ordinary[1].descriptor_lines(), 2), concat(b.descriptor_lines() for b in ordinary)])
+
+    # Hold back every window and run for about 765 cycles behind unbuilt-lane spacers
+    smp = [spacer("smp", 2), spacer("smp", 3), spacer("smp", 2),
+           model.Line(0x0000_0004_0000_0005 | (0x0003 << 48), 3, 1), spacer("smp", 3, 0)]
+    smp += retag(ordinary[0].window[:2], 2)
+    sym = [spacer("sym", 2), spacer("sym", 3), spacer("sym", 2), model.Line(0x0001_0005, 3, 1)]
+    sym += retag(ordinary[0].run[:2], 2)
+
+    # Interleave both lanes, with unbuilt-lane beats in the middle of their windows and runs
+    lane0 = concat(b.window for b in ordinary)
+    lane1 = concat(b.window for b in tracked)
+    middle = min(len(lane0), len(lane1))
+    body = interleave([lane0, lane1])
+    body[middle:middle] = [model.Line(0x7F80_7F80_7F80_7F80, 2, 0)] + retag(tracked[1].window[:1], 3)
+    smp += body
+    lane0 = concat(b.run for b in ordinary)
+    lane1 = concat(b.run for b in tracked)
+    middle = min(len(lane0), len(lane1))
+    body = interleave([lane0, lane1])
+    body[middle:middle] = [model.Line(0xFFFF_FFFF, 3, 0)] + retag(ordinary[4].run[:1], 2)
+    sym += body
+
     streams = {"dsc": dsc, "smp": smp, "sym": sym}
-    return Case("descriptors", streams, setup_writes(0x342, coupling), built)
+    return Case("descriptors", streams, setup_writes(lanes, 0x342, coupling), built)
 
 
 def case_edges(rng, lanes):
@@ -370,8 +394,8 @@ def case_edges(rng, lanes):
         good_packet(rng, 1, 0x0801, sf_code=0, symbols=15),
         good_packet(rng, 1, 0x0802),
         # window cut by an early header
-        good_packet(rng, 2, 0x0900, sf_code=2, symbols=48, sent_beats=200),
-        good_packet(rng, 2, 0x0901),
+        good_packet(rng, 1, 0x0803, sf_code=2, symbols=48, sent_beats=200),
+        good_packet(rng, 1, 0x0804),
     ]
     built = build_packets(specs, coupling, rng)
     first = built[0]
@@ -391,7 +415,7 @@ def case_edges(rng, lanes):
         "smp": interleave(windows),
         "sym": interleave(runs),
     }
-    return Case("edges", streams, setup_writes(0x342, coupling), built)
+    return Case("edges", streams, setup_writes(lanes, 0x342, coupling), built)
 
 
 def case_gain_change(rng, lanes):
@@ -401,7 +425,7 @@ def case_gain_change(rng, lanes):
              good_packet(rng, 0, 0x0A01, sf_code=3, symbols=96, delay=5.8, frequency=-2600.0,
                          delay_error=-0.3, frequency_error=-120.0)]
     built = build_packets(specs, coupling, rng)
-    accesses = setup_writes(0x342, coupling)
+    accesses = setup_writes(lanes, 0x342, coupling)
     accesses += [
         model.Access(model.ADDR_LOOP_GAIN, 0x231, write=True, triggered=True, lane=0, record=6),
         model.Access(model.ADDR_COUPLING, (-700) & 0xFFFF, write=True, triggered=True, lane=0, record=13),
@@ -419,7 +443,7 @@ def case_reset(rng, lanes):
     streams0 = standard_streams(built0, lanes)
     streams1 = standard_streams(built1, lanes)
     streams = {port: streams0[port] + [model.Line(reset=True)] + streams1[port] for port in model.PORTS}
-    return Case("reset", streams, setup_writes(0x233, coupling), built0 + built1,
+    return Case("reset", streams, setup_writes(lanes, 0x233, coupling), built0 + built1,
                 phase_of={id(b): (0 if b in built0 else 1) for b in built0 + built1})
 
 
@@ -437,7 +461,7 @@ def case_deadlock(rng, lanes):
         "smp": concat(b.window for b in lane0) + concat(b.window for b in lane1),
         "sym": concat(b.run for b in lane1) + concat(b.run for b in lane0),
     }
-    return Case("deadlock", streams, setup_writes(0x342, coupling), built)
+    return Case("deadlock", streams, setup_writes(lanes, 0x342, coupling), built)
 
 
 def case_idle(rng, lanes):
@@ -460,7 +484,28 @@ def case_idle(rng, lanes):
         smp += lines
     streams = {"dsc": concat(b.descriptor_lines() for b in built), "smp": smp,
                "sym": concat(b.run for b in built)}
-    return Case("idle", streams, setup_writes(0x342, coupling), built)
+    return Case("idle", streams, setup_writes(lanes, 0x342, coupling), built)
+
+
+# Counts that the case descriptions promise for two lanes
+PROMISED_REGISTERS = {
+    "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004},
+    "descriptors": {0x020: 0x0008_0809, 0x024: 3, 0x100: 0x0000_0006, 0x104: 0x0003_0003, 0x108: 0,
+                    0x120: 0x001E_0002, 0x124: 0, 0x128: 0x0000_0001},
+    "edges": {0x020: 0, 0x100: 3, 0x104: 0, 0x108: 0, 0x120: 5, 0x124: 0, 0x128: 0x0103_0000},
+}
+PROMISED_RECORDS = {"sustained": [88, 88], "bursts": [88, 88]}
+
+
+def broken_promises(name, registers, records_per_lane):
+    problems = []
+    for address, value in PROMISED_REGISTERS.get(name, {}).items():
+        if registers.get(address) != value:
+            problems.append(f"register {address:#05x} reads {registers.get(address, 0):#010x}, promised {value:#010x}")
+    promised = PROMISED_RECORDS.get(name)
+    if promised is not None and records_per_lane != promised:
+        problems.append(f"records per lane {records_per_lane}, promised {promised}")
+    return problems
 
 
 CASES = {
@@ -533,13 +578,22 @@ def write_case(case, folder, lanes, check_orders=True):
 
 
 def tracking_report(case, records):
+    # Walk each lane's records in order, because a packet number can recur on one lane
     lines = []
+    cursor = {}
     for b in case.built:
         phase = case.phase_of[id(b)] if case.phase_of else len(records) - 1
-        mine = [(b0, b1) for b0, b1 in records[phase][b.packet.lane]
-                if (b0 & 0xFFFF) == (b.packet.number & 0xFFFF)]
+        lane_records = records[phase][b.packet.lane]
+        start = cursor.get((phase, b.packet.lane), 0)
+        mine = []
+        for b0, b1 in lane_records[start:]:
+            fields = model.unpack_record(b0, b1)
+            if fields["packet"] != (b.packet.number & 0xFFFF) or fields["n"] != len(mine):
+                break
+            mine.append((b0, b1))
         if not mine:
             continue
+        cursor[(phase, b.packet.lane)] = start + len(mine)
         errors = b.errors(mine)
         first_delay = b.packet.delay_error
         lines.append(f"    lane {b.packet.lane} packet {b.packet.number:#06x} N {len(mine):3d}: "
@@ -551,7 +605,7 @@ def tracking_report(case, records):
 def main():
     parser = argparse.ArgumentParser(description="write the Moresca-TRK test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4), help="NUM_LANES of the bench (default 2)")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--verbose", action="store_true", help="print the tracking errors of every packet")
     arguments = parser.parse_args()
@@ -563,7 +617,7 @@ def main():
         started = time.perf_counter()
         rng = np.random.default_rng([0x4D54, list(CASES).index(name)])
         case = CASES[name](rng, arguments.lanes)
-        records, _, summary = write_case(case, arguments.out / name, arguments.lanes)
+        records, registers, summary = write_case(case, arguments.out / name, arguments.lanes)
         seconds = time.perf_counter() - started
         notes = []
         if summary["differing"]:
@@ -574,9 +628,15 @@ def main():
               f"{summary['sym']:5d} {summary['cycles']:7d}  {'; '.join(notes)}")
         if arguments.verbose:
             print("\n".join(tracking_report(case, records)))
+        if arguments.lanes == 2:
+            for problem in broken_promises(name, registers, summary["records_per_lane"]):
+                print(f"  {name}: {problem}")
+                failures += 1
         if summary["cycles"] > 150000:
             print(f"  {name}: estimated {summary['cycles']} cycles, over the 150,000 budget")
             failures += 1
+    if arguments.lanes != 2:
+        print(f"the counts promised for two lanes were not checked for {arguments.lanes} lanes")
     return 1 if failures else 0
 
 

@@ -245,8 +245,11 @@ def test_streams():
     block = block_of(dsc, [], [])
     check("the 33rd seed of a region overflows", block.lanes[1].seed_overflows == 1 and len(block.lanes[1].seeds) == 32)
 
-    block = block_of(descriptor(3, 1), window(3, 1, 2), run(3, 1))
-    check("unbuilt lane tags are counted per port", block.bad_lane == {"dsc": 4, "smp": 3, "sym": 2}, str(block.bad_lane))
+    block = block_of(descriptor(2, 1) + descriptor(3, 1), window(2, 1, 2) + window(3, 1), run(2, 1) + run(3, 1))
+    check("unbuilt lane tags 2 and 3 are counted per port", block.bad_lane == {"dsc": 8, "smp": 5, "sym": 4},
+          str(block.bad_lane))
+    check("unbuilt lane tags reach no built lane",
+          all(not lane.seeds and not lane.windows and not lane.runs for lane in block.lanes))
 
     block = block_of(descriptor(0, 1, symbols=5000, sf_code=6), [], [])
     check("symbol counts above 4,096 are taken as 4,096", block.lanes[0].seeds[0].symbol_count == 4096)
@@ -268,12 +271,12 @@ def test_zero_window():
 
 def test_comparison():
     records = [(0x1111, 0x2222, 0), (0x3333, 0x4444, 1), (0x5555, 0x6666, 0)]
-    check("identical records compare clean", model.compare_records(records, list(records), 3) == [])
+    check("identical records compare clean", model.compare_records(records, list(records), 2) == [])
     flipped = list(records)
     flipped[2] = (0x5555 ^ (1 << 37), 0x6666, 0)
-    problems = model.compare_records(records, flipped, 3)
+    problems = model.compare_records(records, flipped, 2)
     check("a record with one bit flipped is reported", len(problems) == 1, str(problems))
-    check("a missing record is reported", model.compare_records(records, records[:2], 3) != [])
+    check("a missing record is reported", model.compare_records(records, records[:2], 2) != [])
 
     source = gen_cases.CASES_DIR / "reset"
     if not (source / "rec.hex").exists():

@@ -391,7 +391,7 @@ class LaneState:
 
 
 class Block:
-    def __init__(self, lanes=3, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), trace=None):
+    def __init__(self, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), trace=None):
         self.lane_count = lanes
         self.lanes = [LaneState() for _ in range(lanes)]
         self.loop_gain = loop_gain & 0xFFF
@@ -557,7 +557,7 @@ def nominal_times(lines):
     return times
 
 
-def run_phase(streams, lanes=3, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), order="nominal",
+def run_phase(streams, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), order="nominal",
               trace_lane=None, trace_packet=None, trace=print):
     """streams maps 'smp', 'dsc', 'sym' to lists of Line. Returns the Block after tracking."""
     block = Block(lanes, loop_gain, coupling, changes)
@@ -588,7 +588,7 @@ def split_phases(lines):
     return phases
 
 
-def run_case(streams, accesses, lanes=3, order="nominal", trace_lane=None, trace_packet=None, trace=print):
+def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace_packet=None, trace=print):
     """Return (records per phase per lane, expected register values after the case, blocks)."""
     split = {port: split_phases(streams.get(port, [])) for port in PORTS}
     phase_count = max(len(phases) for phases in split.values())
@@ -715,7 +715,7 @@ def flatten(records_per_lane):
     return [(b0, b1, lane) for lane, records in enumerate(records_per_lane) for b0, b1 in records]
 
 
-def check_case(folder, lanes=3, trace_lane=None, trace_packet=None):
+def check_case(folder, lanes=2, trace_lane=None, trace_packet=None):
     streams, expected, accesses = load_case(folder)
     records, registers, _ = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet)
     problems = []
@@ -739,7 +739,7 @@ def main():
     commands.add_parser("tables", help="print the sine table and the weight table")
     check = commands.add_parser("check", help="recompute a case folder and compare it with its files")
     check.add_argument("folder")
-    check.add_argument("--lanes", type=int, default=3)
+    check.add_argument("--lanes", type=int, default=2, help="NUM_LANES of the bench (default 2)")
     check.add_argument("--trace", nargs=2, metavar=("LANE", "PACKET"),
                        help="print every intermediate value of one packet (number in hex or decimal)")
     arguments = parser.parse_args()

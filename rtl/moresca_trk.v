@@ -1,7 +1,7 @@
 // Moresca-TRK tracker bank
 
 module moresca_trk #(
-    parameter NUM_LANES = 3
+    parameter NUM_LANES = 2
 ) (
     input  wire                 clk,
     input  wire                 rst_n,

@@ -43,7 +43,7 @@ for name in $cases; do
     if [ ! -f "$folder/rec.hex" ]; then
         continue
     fi
-    for lane in 0 1 2; do
+    for lane in 0 1; do
         log=$build/$name.lane$lane.log
         vvp -n "$build/trk_lane_tb.vvp" +case="$folder" +lane=$lane +stall=$stall > "$log" 2>&1
         runs=$((runs + 1))
