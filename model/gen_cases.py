@@ -35,6 +35,7 @@ class Packet:
     phase_error: int = 3
     amplitude: float = 36.0
     amplitude_error: float = 0.1
+    amplitude_seed: int = None
     noise: float = 2.0
     extra_drift: float = 0.0
     descriptor_symbols: int = None
@@ -85,6 +86,8 @@ class Built:
         start = (delay_seed >> 12) - 2
         phase_seed = (int(round(256 * (spec.phase + spec.frequency * start / 2 ** 24))) + spec.phase_error) % 256
         amplitude_seed = int(round(expected_magnitude(spec.amplitude) * (1 + spec.amplitude_error)))
+        if spec.amplitude_seed is not None:
+            amplitude_seed = spec.amplitude_seed
         code_seed = int(rng.integers(1, 1 << 32))
         sf_field = spec.sf_code if spec.descriptor_sf_code is None else spec.descriptor_sf_code
         ignored = int(rng.integers(0, 4))
@@ -398,6 +401,12 @@ def case_edges(rng, lanes):
         good_packet(rng, 1, 0x0804),
     ]
     built = build_packets(specs, coupling, rng)
+
+    # Amplitude seeds far above the signal, so that the upper bits decay through the records
+    loud = [good_packet(rng, 0, 0x0703, sf_code=1, symbols=80, amplitude_seed=0xFFFF),
+            good_packet(rng, 1, 0x0805, sf_code=2, symbols=40, amplitude_seed=0x6B2D)]
+    specs += loud
+    built += build_packets(loud, coupling, rng)
     first = built[0]
     first.declared_beats = (128 * (first.subblocks - 1) + int(first.packet.delay) + 70) // 4
     first.window[0].data = (first.window[0].data & ~(0xFFFFFFFF << 16)) | (first.declared_beats << 16)
@@ -454,10 +463,19 @@ def case_deadlock(rng, lanes):
     starved = [good_packet(rng, 0, 0x0020, sf_code=0, symbols=64, delay=9.5),
                good_packet(rng, 0, 0x0021, sf_code=0, symbols=256, delay=14.25)]
     built = build_packets(hoarder + starved, coupling, rng)
+
+    # Fill the symbol memory of lane 0 with words while its header queue has room. A word
+    # taken beyond the 256 would overwrite symbols not yet read.
+    filler = [good_packet(rng, 0, 0x0022, sf_code=0, symbols=4096, descriptor_symbols=64, delay=6.75),
+              good_packet(rng, 0, 0x0023, sf_code=0, symbols=128, delay=11.5)]
+    built += build_packets(filler, coupling, rng)
     lane1 = built[:5]
     lane0 = built[5:]
+
+    # Hold back the seeds of lane 1, so that it first fills up on windows and runs it must keep
+    held = [spacer("dsc", 2 + i % 2) for i in range(6)]
     streams = {
-        "dsc": concat(b.descriptor_lines() for b in built),
+        "dsc": concat(b.descriptor_lines() for b in lane0) + held + concat(b.descriptor_lines() for b in lane1),
         "smp": concat(b.window for b in lane0) + concat(b.window for b in lane1),
         "sym": concat(b.run for b in lane1) + concat(b.run for b in lane0),
     }
@@ -482,9 +500,19 @@ def case_idle(rng, lanes):
             if wait <= 0:
                 break
         smp += lines
-    streams = {"dsc": concat(b.descriptor_lines() for b in built), "smp": smp,
-               "sym": concat(b.run for b in built)}
-    return Case("idle", streams, setup_writes(lanes, 0x342, coupling), built)
+
+    # Fill the symbol memory of lane 1 to one word short of full before its seeds arrive. Only
+    # words for unbuilt lanes follow for a while, and lane 1 must stay ready meanwhile.
+    holder = build_packets([good_packet(rng, 1, 0x0D00, sf_code=0, symbols=4080, descriptor_symbols=64),
+                            good_packet(rng, 1, 0x0D01, sf_code=0, symbols=64)], coupling, rng)
+    held = [spacer("dsc", 2 + i % 2) for i in range(8)]
+    passing = [spacer("sym", 2 + i % 2, 1 if i == 0 else 0) for i in range(32)]
+    following = [model.Line(line.data, line.lane, line.flag) for line in holder[1].run]
+    following[0].idle = 1
+    streams = {"dsc": concat(b.descriptor_lines() for b in built) + held + concat(b.descriptor_lines() for b in holder),
+               "smp": concat(b.window for b in holder) + smp,
+               "sym": concat(b.run for b in built) + holder[0].run + passing + following}
+    return Case("idle", streams, setup_writes(lanes, 0x342, coupling), built + holder)
 
 
 # Counts that the case descriptions promise for two lanes
@@ -492,7 +520,9 @@ PROMISED_REGISTERS = {
     "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004},
     "descriptors": {0x020: 0x0008_0809, 0x024: 3, 0x100: 0x0000_0006, 0x104: 0x0003_0003, 0x108: 0,
                     0x120: 0x001E_0002, 0x124: 0, 0x128: 0x0000_0001},
-    "edges": {0x020: 0, 0x100: 3, 0x104: 0, 0x108: 0, 0x120: 5, 0x124: 0, 0x128: 0x0103_0000},
+    "edges": {0x020: 0, 0x100: 4, 0x104: 0, 0x108: 0, 0x120: 6, 0x124: 0, 0x128: 0x0103_0000},
+    "deadlock": {0x020: 0x0006_0000, 0x100: 4, 0x120: 5},
+    "idle": {0x020: 0x0008_2000, 0x100: 4, 0x120: 2},
 }
 PROMISED_RECORDS = {"sustained": [88, 88], "bursts": [88, 88]}
 

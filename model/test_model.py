@@ -266,6 +266,13 @@ def test_zero_window():
     check("only the last record of a packet has its last bit set",
           [model.unpack_record(*r)["last"] for r in records] == [0, 0, 0, 1])
 
+    loud = model.Seed(number=2, symbol_count=64, sf_code=0, code_seed=3, delay=0, phase=0, frequency=0,
+                      amplitude=0xFFFF)
+    records = model.track_packet(loud, empty, symbols, 0, lambda n: model.Gains(2, 4, 3, 0))
+    amplitudes = [model.unpack_record(*r)["a"] for r in records]
+    check("an amplitude seed of 0xFFFF is unsigned and decays by an eighth a sub-block",
+          amplitudes[:2] == [0xFFFF - 0x2000, 0xFFFF - 0x2000 - 0x1C00], str(amplitudes))
+
 
 # Comparison helpers must catch a wrong record
 
