@@ -1,0 +1,149 @@
+# Moresca-TRK build
+
+THREADS ?= 8
+VARIANT ?= base
+DESIGN_JSON ?= design.json
+BUILD := build
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FUNC_SDC = constraints/moresca_trk_func.sdc
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) is missing))
+
+FLOW_WORK = $(CURDIR)/$(BUILD)/flow
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(VARIANT)
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(VARIANT)
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/moresca_trk/$(VARIANT)
+
+POWER_SOURCES = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)_power.toml
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
+    utilization picture early equiv bench signoff ci clean
+
+all: place
+
+# Synthesis
+synth: $(BUILD)/synth/moresca_trk.v
+
+$(BUILD)/synth/moresca_trk.v: $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(BUILD)/synth $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	python3 scripts/cell_report.py $@ > $(BUILD)/synth/cells_by_module.rpt
+	cat $(BUILD)/synth/cells_by_module.rpt
+
+# Netlist and constraints for the flow, which then runs from its first stage
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/moresca_trk.v
+	@mkdir -p $(RESULTS)
+	cp $< $@
+	@rm -f $(RESULTS)/1_synth.odb
+$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	@mkdir -p $(RESULTS)
+	cp $< $@
+	@rm -f $(RESULTS)/1_synth.odb
+
+# Stage inputs that the flow itself does not track
+$(RESULTS)/2_1_floorplan.odb: flow/config.mk flow/layout_plan.tcl flow/pins.tcl flow/tracks.tcl \
+    flow/routing_layers.tcl flow/scan_swap.tcl
+	@rm -f $@
+$(RESULTS)/2_2_floorplan_macro.odb: flow/layout_plan.tcl flow/macros.tcl
+	@rm -f $@
+$(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
+	@rm -f $@
+
+# Layout stages
+floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(LAYOUT) floorplan
+
+place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(LAYOUT) place
+	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
+
+# Later stages
+cts: place
+	$(LAYOUT) cts
+
+route: cts
+	$(LAYOUT) route
+
+final: route
+	$(LAYOUT) finish
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(POWER_SOURCES)
+
+# The CI flow stops after global placement
+ci-flow: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(LAYOUT) $(RESULTS)/3_3_place_gp.odb
+	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(RESULTS)/3_3_place_gp.def NETLIST=$(RESULTS)/3_3_place_gp.v \
+	    $(LAYOUT_TCL) flow/write_def.tcl
+	$(MAKE) --no-print-directory check-placed
+
+check-placed:
+	RESULTS=$(RESULTS) $(LAYOUT_TCL) flow/check_grid.tcl
+	SDC=$(CURDIR)/$(FUNC_SDC) RESULTS=$(RESULTS) $(LAYOUT_TCL) flow/check_placed.tcl
+
+# The check must reject a constraint that matches nothing
+check-placed-fails:
+	SDC=$(CURDIR)/tests/cases/unmatched_constraint.sdc RESULTS=$(RESULTS) $(LAYOUT_TCL) flow/check_placed.tcl \
+	    > $(BUILD)/unmatched_constraint.log 2>&1; test $$? -eq 1
+	grep -q "FAIL SDC: .*no_such_port" $(BUILD)/unmatched_constraint.log
+	@echo "check-placed-fails: the unmatched constraint was rejected"
+
+# Floorplan and scan targets
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk \
+	    --variant $(VARIANT) --netlist $(BUILD)/synth/moresca_trk.v --chains $(REPORTS)/scan_chains.rpt
+
+# The check must reject a floorplan with known faults, each by its own message
+check-floorplan-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	    --netlist tests/cases/floorplan_bad.v --chains tests/cases/floorplan_bad_chains.rpt \
+	    > $(BUILD)/floorplan_bad.log; test $$? -eq 1
+	grep -q "is MX, not R0" $(BUILD)/floorplan_bad.log
+	grep -q "smp_valid is not on the north edge" $(BUILD)/floorplan_bad.log
+	grep -q "outside the band" $(BUILD)/floorplan_bad.log
+	grep -q "uses TopMetal2" $(BUILD)/floorplan_bad.log
+	grep -q "chains on clk are unbalanced" $(BUILD)/floorplan_bad.log
+	grep -q "has no 40 um placement keep-out" $(BUILD)/floorplan_bad.log
+	@echo "check-floorplan-fails: the faulty floorplan was rejected on each fault"
+
+utilization:
+	python3 scripts/utilization.py --netlist $(BUILD)/synth/moresca_trk.v --variant $(VARIANT) \
+	    $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(RESULTS)/6_final.def
+
+# Layout picture of the latest routed or placed database
+picture:
+	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/moresca_trk_$(VARIANT).png \
+	    klayout -zz -r scripts/layout_picture.py
+
+# Early sign-off on the placed design
+early:
+	signoff run signoff/moresca_trk.toml --early $(RESULTS)/3_3_place_gp.def
+
+# Equivalence of the placed netlist with the RTL, run in the real folder behind build/
+equiv:
+	@mkdir -p $(BUILD)/equiv/in
+	$(EQUIV_REFERENCE) $(BUILD)/equiv/in/reference.v $(RTL_FILES) > $(BUILD)/equiv/reference.log 2>&1 \
+	    || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
+	$(EQUIV_JOB) --netlist $(RESULTS)/3_3_place_gp.v --dir $(BUILD)/equiv --stages $(BUILD)/synth/stages \
+	    --threads $(THREADS)
+	cd "$$(realpath $(BUILD)/equiv)" && $(EQUIVALENCE) job.yaml
+
+bench:
+	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
+
+signoff: final
+	signoff run signoff/moresca_trk.toml
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff
