@@ -1,0 +1,62 @@
+Runs
+====
+
+Figures of revision A (4:1 band, two lanes) come from the RTL of commit
+d6a0a05, which is unchanged since, and the layout flow of commit aa0510a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis, three lanes
+     - synthesis
+     - -1.12 (netlist estimate)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 958,867 cells
+   * - Revision A, two lanes, full sign-off
+     - GDS and sign-off
+     - +0.986 (slow, func)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 804,216 cells, 2,812,166 core
+
+Revision A sign-off
+-------------------
+
+The whole sign-off ran on the routed revision A. Every check passed but
+two: the mutant check failed only because its pending row had become
+stale (27 of 30 were caught by then) and ``record`` had no
+``runs/signoff.csv`` yet. A later run of bench, coverage, mutants, size,
+placement, slack, clocks, power, ir and goals with ``--record`` passed
+every one of them and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 4042 s
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: setup_slack_ns=0.98616 hold_slack_ns=0.056191 power_mw=55.232
+            lane_chip_rate_multiple=13.07
+
+Utilization by the plan's definition is 48.00 % (scan netlist 754,025
+um2 and macros 595,859 um2 over a core of 2,812,166 um2), 49.78 % after
+routing, and each lane column holds 46.9 % and 47.5 % of the band.
+Static IR drop is 0.09 % with the chip's feed points at a 100 um pitch.
+
+Not yet run: the second revision (shrink), the pin-identity check
+between revisions, the own scan shift simulation through every chain,
+and a single ``make signoff`` from a clean checkout.
