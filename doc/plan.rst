@@ -25,7 +25,7 @@ Lanes and units
 ---------------
 
 The lane count L (the parameter ``NUM_LANES``) sets the size of the block.
-Three lanes are planned. Each lane tracks one packet at a time, and the
+Three lanes were planned, and the first synthesis set two (see the run record of the first synthesis). Each lane tracks one packet at a time, and the
 shared units sit at the ends and at the centre of the block.
 
 .. list-table:: Cell budget (estimates)
