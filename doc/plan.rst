@@ -25,8 +25,9 @@ Lanes and units
 ---------------
 
 The lane count L (the parameter ``NUM_LANES``) sets the size of the block.
-Three lanes were planned, and the first synthesis set two (see the run record of the first synthesis). Each lane tracks one packet at a time, and the
-shared units sit at the ends and at the centre of the block.
+Three lanes were planned, and the first synthesis set two (see the run
+record of the first synthesis). Each lane tracks one packet at a time,
+and the shared units sit at the ends and at the centre of the block.
 
 .. list-table:: Cell budget (estimates)
    :header-rows: 1

@@ -40,12 +40,13 @@ two: the mutant check failed only because its pending row had become
 stale (27 of 30 were caught by then) and ``record`` had no
 ``runs/signoff.csv`` yet. A later run of bench, coverage, mutants, size,
 placement, slack, clocks, power, ir and goals with ``--record`` passed
-every one of them and wrote ``runs/signoff.csv``. On the final cases the
-mutant check catches 28 of 30 general and 18 of 20 control mutants. The
-survivors are registers left out of reset (derotator sample select,
-coupling step count, correlator add strobe, record-queue write strobe)
-whose stale value is never used after a reset, because the valid bits
-beside them are reset.
+every one of them and wrote ``runs/signoff.csv``. A run of bench,
+coverage and mutants on the final cases caught 28 of 30 general and 18
+of 20 control mutants. The survivors are registers left out of reset.
+For the derotator's sample select and the coupling step count, reading
+the RTL shows that the stale value is never used, because the valid bits
+beside them are reset. The correlator's add strobe and the record
+queue's write strobe were not analysed.
 
 Commit 31866c4 says that its cases add resets in mid sub-block and
 catch 27 of 30 mutants. They add no such resets, and the measured figure
