@@ -30,12 +30,13 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # Floorplan
 # The outline is the one that scripts/utilization.py --outline derives from the
-# synthesized netlist for 48 % utilization. The second revision removes a strip
-# of SHRINK_UM, a whole number of rows and Metal3 tracks, from the south edge and
-# keeps the north edge in place.
-export CORE_WIDTH_UM = 3112.80
-export CORE_HEIGHT_UM = 903.42
-export SHRINK_UM = 120.96
+# synthesized netlist for 48 % utilization at about 4:1. The second revision
+# removes a strip of SHRINK_UM from the south edge and keeps the north edge in
+# place. The strip is a whole number of rows, and each row is nine horizontal
+# tracks of 0.42 um, so the kept west and east pins stay on their tracks.
+export CORE_WIDTH_UM = 3366.24
+export CORE_HEIGHT_UM = 835.38
+export SHRINK_UM = 105.84
 export MARGIN_X_UM = 4.80
 export MARGIN_Y_UM = 7.56
 ifeq ($(FLOW_VARIANT),shrink)

@@ -45,6 +45,12 @@ def utilization(args, layout, settings, sizes, checks):
     print("check: utilization %.2f %% against %.1f +- %.1f %%" % (value, target, band))
     checks.expect(abs(value - target) <= band, "utilization %.2f %% is outside %.1f +- %.1f %%" % (value, target, band))
 
+    # The first outline is about 4:1, and the strip taken off the second raises it by 55/48
+    aspect = 4.0 * (55.0 / 48.0 if settings["variant"] == "shrink" else 1.0)
+    print("check: aspect ratio %.2f:1 against %.2f +- 0.25" % (width / height, aspect))
+    checks.expect(abs(width / height - aspect) <= 0.25,
+                  "aspect ratio %.2f:1 is outside %.2f +- 0.25" % (width / height, aspect))
+
 
 def outline(layout, settings, checks):
     die = settings["die"]

@@ -17,7 +17,6 @@ import floorplan_data  # noqa: E402
 
 ROW = 3.78
 SITE = 0.48
-STRIP_STEP = 30.24
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
 
 
@@ -34,8 +33,8 @@ def outline(args, sizes):
     total = standard + macros
     print("outline: scan netlist %.0f um2 of cells, %.0f um2 of macros" % (standard, macros))
     best = None
-    for strips in range(1, 10):
-        shrink = strips * STRIP_STEP
+    for strip_rows in range(1, 60):
+        shrink = strip_rows * ROW
         for rows in range(150, 400):
             height = rows * ROW
             width = round(total / (args.target / 100.0) / height / SITE) * SITE
