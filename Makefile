@@ -25,7 +25,7 @@ POWER_SOURCES = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)_pow
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
-    utilization picture early equiv bench signoff ci clean
+    utilization clocks clocks-fails picture early equiv bench signoff ci clean
 
 all: place
 
@@ -64,6 +64,7 @@ floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorp
 
 place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(LAYOUT) place
+	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(RESULTS)/3_3_place_gp.def $(LAYOUT_TCL) flow/write_def.tcl
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
 
 # Later stages
@@ -123,6 +124,24 @@ picture:
 	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/moresca_trk_$(VARIANT).png \
 	    klayout -zz -r scripts/layout_picture.py
 
+# Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed design
+clocks:
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	    ODB=$(RESULTS)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log 2>&1; \
+	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log; \
+	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log || exit 1; \
+	done
+
+# The clock check must reject an SRAM lead outside a window that no SRAM meets
+clocks-fails:
+	@mkdir -p $(BUILD)/reports
+	ODB=$(RESULTS)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(RESULTS)/6_final.spef SRAM_LEAD_MAX=0.01 \
+	    $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_narrow.log 2>&1; test $$? -eq 1
+	grep -q "^clocks: FAIL SRAM .* outside 0.00 to 0.01 ns" $(BUILD)/reports/clocks_narrow.log
+	@echo "clocks-fails: the narrow lead window was rejected"
+
 # Early sign-off on the placed design
 early:
 	signoff run signoff/moresca_trk.toml --early $(RESULTS)/3_3_place_gp.def
@@ -139,11 +158,22 @@ equiv:
 bench:
 	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
 
+# Full sign-off of the routed design, then the checks that sign-off does not make
+OWN_CHECKS = check-floorplan utilization clocks scan-shift fourstate
 signoff: final
-	signoff run signoff/moresca_trk.toml
+	@failed=""; \
+	signoff run signoff/moresca_trk.toml || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off run and own checks finished"
 
 ci:
 	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff
+
+include tools/sim.mk

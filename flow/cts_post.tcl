@@ -1,7 +1,33 @@
-# Constraints after the clock tree
+# Constraints and SRAM clocks after the clock tree
+
+source [file join [file dirname [info script]] clock_plan.tcl]
 
 # Read the SDC again so the port budgets count from the tree's mean clock arrival
 set ::clock_tree_built 1
+read_sdc $::env(TRK_SDC_FILE)
+estimate_parasitics -placement
+
+# Delay the clock of each SRAM that leads its registers by more than 0.4 ns
+# The tree builder balances the SRAMs' internal clock latency, so the queue SRAMs
+# arrive about 0.7 ns ahead of their registers. The target window is 0 to 0.5 ns,
+# and 0.4 leaves room for the change from estimated to extracted wires.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach macro [get_cells -filter "is_memory == 1" *] {
+    set name [get_full_name $macro]
+    set clock_pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+    set neighbours [sram_neighbours $macro]
+    for {set added 0} {$added < 8} {incr added} {
+        set lead [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
+        if {$lead <= 0.4} break
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+        estimate_parasitics -placement
+    }
+    puts [format "clocks: SRAM %s leads its registers by %.3f ns after %d delay buffers" $name $lead $added]
+}
+
+# Repair timing with the constraints and derates restored
 read_sdc $::env(TRK_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,0 +1,132 @@
+# Clock insertion delay, skew and SRAM clock lead
+
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : 0.0}]
+set lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : 0.5}]
+set port_spread [expr {[info exists ::env(PORT_SPREAD)] ? $::env(PORT_SPREAD) : 0.3}]
+
+# Read one corner, as sign-off does, so that no arrival mixes corners
+if {$corner eq "slow"} {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach sram $srams { read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib }
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach sram $srams { read_liberty $sram_lib/${sram}_fast_1p32V_m55C.lib }
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+
+# Measure without the OCV derates, so that the figures are the tree's own
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set failures {}
+
+# Report insertion delay and skew of each clock over its registers
+foreach clock_name {clk pclk} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_memory]} { lappend sinks $pin }
+    }
+    set values [arrivals $sinks]
+    if {![llength $values]} {
+        lappend failures "clock $clock_name reaches no register"
+        continue
+    }
+    lassign [spread $values] low mean high
+    puts [format "clocks: %s %s registers %d, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $corner $clock_name [llength $values] $low $high $mean [expr {$high - $low}]]
+}
+
+# Report the branch behind each lane's clock gate
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set values [arrivals [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]]
+    if {![llength $values]} {
+        lappend failures "clock gate [get_full_name $gate] reaches no register"
+        continue
+    }
+    lassign [spread $values] low mean high
+    puts [format "clocks: %s gate %s registers %d, insertion %.3f to %.3f ns, skew %.3f ns, gate input %.3f ns" \
+        $corner [get_full_name $gate] [llength $values] $low $high [expr {$high - $low}] \
+        [arrivals [get_pins -of_objects $gate -filter "name == CLK"]]]
+}
+
+# Check each SRAM's clock against the registers that feed it and read it
+foreach macro [get_cells -filter "is_memory == 1" *] {
+    set name [get_full_name $macro]
+    set macro_arrival [arrivals [get_pins -of_objects $macro -filter "name == A_CLK"]]
+    set neighbours [arrivals [sram_neighbours $macro]]
+    if {![llength $neighbours] || $macro_arrival eq ""} {
+        lappend failures "SRAM $name has no clock arrival or no neighbouring register"
+        continue
+    }
+    lassign [spread $neighbours] low mean high
+    set lead_low [expr {$low - $macro_arrival}]
+    set lead_high [expr {$high - $macro_arrival}]
+    set verdict ok
+    if {$lead_low < $lead_min - 1e-4 || $lead_high > $lead_max + 1e-4} {
+        set verdict MISS
+        lappend failures [format "SRAM %s leads its registers by %.3f to %.3f ns, outside %.2f to %.2f ns" \
+            $name $lead_low $lead_high $lead_min $lead_max]
+    }
+    puts [format "clocks: %s SRAM %s clock %.3f ns, %d registers %.3f to %.3f ns, lead %.3f to %.3f ns %s" \
+        $corner $name $macro_arrival [llength $neighbours] $low $high $lead_low $lead_high $verdict]
+}
+
+# Report each SRAM's read slack and input hold slack, with the OCV derates back
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro [get_cells -filter "is_memory == 1" *] {
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+    set read [lindex [lsort -real [lmap pin $outputs {get_property $pin slack_max}]] 0]
+    set hold [lindex [lsort -real [lmap pin $inputs {get_property $pin slack_min}]] 0]
+    puts [format "clocks: %s SRAM %s read slack %.3f ns, input hold slack %.3f ns" \
+        $corner [get_full_name $macro] $read $hold]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Check the registers at the data ports against their mean arrival
+foreach {clock_name patterns} {
+    clk {smp_* dsc_* sym_* est_*}
+    pclk {paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr}
+} {
+    set pins {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend pins {*}[sequential_loads $port 16]
+        } else {
+            lappend pins {*}[sequential_drivers $port 16]
+        }
+    }
+    set values [arrivals [register_clock_pins $pins]]
+    if {![llength $values]} {
+        lappend failures "no register found at the ports of $clock_name"
+        continue
+    }
+    lassign [spread $values] low mean high
+    set worst [expr {max($high - $mean, $mean - $low)}]
+    set verdict ok
+    if {$worst > $port_spread + 1e-4} {
+        set verdict MISS
+        lappend failures [format "port registers of %s lie up to %.3f ns from their mean" $clock_name $worst]
+    }
+    puts [format "clocks: %s port registers of %s %d, arrival %.3f to %.3f ns, mean %.3f ns, widest %.3f ns from it %s" \
+        $corner $clock_name [llength $values] $low $high $mean $worst $verdict]
+}
+
+# Stop with the misses listed
+foreach failure $failures {
+    puts "clocks: FAIL $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "clocks: PASS"
