@@ -81,6 +81,8 @@ set static_ports [get_ports {rst_n presetn scan_en scan_in[*]}]
 # Bound the resets and scan controls by the period.
 set_max_delay 8.0 -ignore_clock_latency -from $static_ports
 # These inputs change only while the clocks are held, so they have no hold check.
+# The testbench asserts at both clocks that scan_en and scan_in stay low in every
+# functional run, and the resets reach only the reset synchronizers.
 set_false_path -hold -from $static_ports
 
 # Scan outputs
@@ -93,5 +95,6 @@ set_output_delay 0.0 -clock clk $core_scan_out
 set_output_delay 0.0 -clock pclk [get_ports {scan_out[15]}]
 # Bound the scan outputs by the period, as they carry no functional data.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
-# The scan outputs are read only while the clocks are held, so they have no hold check.
+# The scan outputs are read only in scan test, where the shift constraints time
+# their hold, so the functional mode has no hold check on them.
 set_false_path -hold -to [get_ports scan_out*]
