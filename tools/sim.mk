@@ -10,7 +10,7 @@ SIM_RTL = $(sort $(wildcard rtl/*.v))
 SIM_BUILD = build/sim
 BENCH_RUN ?= +test=edges +case=edges
 
-.PHONY: bench-fourstate fourstate
+.PHONY: bench-fourstate fourstate fourstate-fails scan-shift scan-shift-fails
 
 # One testbench run in Poppy, in four states
 bench-fourstate:
@@ -29,3 +29,43 @@ fourstate:
 	    > $(SIM_BUILD)/fourstate.log 2>&1; \
 	  status=$$?; grep -v 'has no time unit' $(SIM_BUILD)/fourstate.log; \
 	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(SIM_BUILD)/fourstate.log | tail -n 1)" = "BENCH PASS"
+
+# The check must fail when the resets are never asserted
+fourstate-fails:
+	@mkdir -p $(SIM_BUILD)
+	@poppy sim -DFUNCTIONAL $(SIM_MODELS) $(SIM_RTL) tb/fourstate_tb.sv --top moresca_trk_fourstate_tb --seed 1 \
+	    +no_reset > $(SIM_BUILD)/fourstate_no_reset.log 2>&1; \
+	  status=$$?; grep -e 'four-state check' -e 'BENCH' $(SIM_BUILD)/fourstate_no_reset.log; \
+	  test $$status -ne 0 && grep -q "BENCH FAIL unknown control outputs" $(SIM_BUILD)/fourstate_no_reset.log
+	@echo "fourstate-fails: the run without resets was rejected"
+
+# Scan shift through every chain of the routed netlist, with the kit's cell models
+SIM_CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+NETLIST ?= $(RESULTS)/6_final.v
+CHAINS ?= $(REPORTS)/scan_chains.rpt
+SCAN_SHIFT_BUILD = build/scan_shift
+SCAN_SHIFT_MODELS = $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v \
+                    $(filter-out tb/cells/%,$(SIM_MODELS))
+
+# Shift with the table of a chain report: REPORT DIR
+scan_shift_run = mkdir -p $(2) && \
+    python3 scripts/scan_shift.py --chains $(1) --netlist $(NETLIST) --out $(2)/scan_chains.svh > $(2)/scan_shift.log 2>&1 && \
+    timeout 300 poppy sim -nospecify --threads 4 -I $(2) $(SCAN_SHIFT_MODELS) $(NETLIST) tb/scan_shift_tb.sv \
+        --top scan_shift_tb --seed 1 >> $(2)/scan_shift.log 2>&1
+
+scan-shift:
+	@start=$$SECONDS; $(call scan_shift_run,$(CHAINS),$(SCAN_SHIFT_BUILD)); \
+	  status=$$?; cat $(SCAN_SHIFT_BUILD)/scan_shift.log; echo "scan shift: $$((SECONDS - start)) s"; \
+	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(SCAN_SHIFT_BUILD)/scan_shift.log | tail -n 1)" = \
+	      "SCAN SHIFT PASS: 16 of 16 chains"
+
+# The shift must reject a chain report with one length off by one
+scan-shift-fails:
+	@mkdir -p $(SCAN_SHIFT_BUILD)/bad_report
+	awk '$$1 == "chain" && $$2 == 7 { $$4 = $$4 + 1 } { print }' $(CHAINS) > $(SCAN_SHIFT_BUILD)/bad_report/scan_chains.rpt
+	@$(call scan_shift_run,$(SCAN_SHIFT_BUILD)/bad_report/scan_chains.rpt,$(SCAN_SHIFT_BUILD)/bad_report); \
+	  status=$$?; grep -e '^chain' -e 'SCAN SHIFT' -e 'scan shift: ' $(SCAN_SHIFT_BUILD)/bad_report/scan_shift.log; \
+	  test $$status -eq 1 && \
+	  grep -q "FAIL: measured length [0-9]* differs from the report's" $(SCAN_SHIFT_BUILD)/bad_report/scan_shift.log && \
+	  grep -q "SCAN SHIFT FAIL" $(SCAN_SHIFT_BUILD)/bad_report/scan_shift.log
+	@echo "scan-shift-fails: the wrong chain length was rejected"
