@@ -160,9 +160,10 @@ bench:
 
 # Full sign-off of the routed design, then the checks that sign-off does not make
 OWN_CHECKS = check-floorplan utilization clocks scan-shift fourstate
+SIGNOFF_CORES ?= 10
 signoff: final
 	@failed=""; \
-	signoff run signoff/moresca_trk.toml || failed="$$failed signoff"; \
+	signoff run signoff/moresca_trk.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
