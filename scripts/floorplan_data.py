@@ -90,7 +90,8 @@ class Def:
             x0, y0, x1, y1 = (int(v) / units for v in layer.groups()[1:])
             px, py = int(place.group(2)) / units, int(place.group(3)) / units
             self.pins[name] = {"layer": layer.group(1), "x": px + (x0 + x1) / 2, "y": py + (y0 + y1) / 2,
-                               "use": use.group(1) if use else "SIGNAL"}
+                               "use": use.group(1) if use else "SIGNAL", "shape": (x0, y0, x1, y1),
+                               "orient": place.group(4)}
         for block in self.section(text, "BLOCKAGES").split(";"):
             if "PLACEMENT" in block and "SOFT" not in block and "COMPONENT" not in block:
                 rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)", block)
