@@ -25,7 +25,8 @@ POWER_SOURCES = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)_pow
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
-    utilization clocks clocks-fails picture early equiv bench signoff ci clean
+    utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
+    ci clean
 
 all: place
 
@@ -141,6 +142,66 @@ clocks-fails:
 	    $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_narrow.log 2>&1; test $$? -eq 1
 	grep -q "^clocks: FAIL SRAM .* outside 0.00 to 0.01 ns" $(BUILD)/reports/clocks_narrow.log
 	@echo "clocks-fails: the narrow lead window was rejected"
+
+# Kept pins of the two revisions, compared in the chip's frame
+BASE_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/base/6_final.def
+SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/shrink/6_final.def
+pin-identity:
+	python3 scripts/pin_identity.py $(BASE_DEF) $(SHRINK_DEF)
+
+# The comparison must reject a west pin moved up by one track
+pin-identity-fails:
+	@mkdir -p $(BUILD)/reports
+	awk '$$1 == "-" { pin = $$2 } pin == "dsc_valid" && $$2 == "FIXED" { $$5 = $$5 + 420 } { print }' \
+	    $(SHRINK_DEF) > $(BUILD)/reports/pin_moved.def
+	python3 scripts/pin_identity.py $(BASE_DEF) $(BUILD)/reports/pin_moved.def > $(BUILD)/reports/pin_moved.log; \
+	    test $$? -eq 1
+	grep -q "FAIL port dsc_valid moves" $(BUILD)/reports/pin_moved.log
+	@echo "pin-identity-fails: the moved pin was rejected"
+
+# Hand-off views of both revisions, from their routed databases
+HANDOFF = $(BUILD)/handoff
+VIEWS = $(HANDOFF)/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)
+VIEW_FILES = $(foreach corner,slow typ fast,$(VIEWS)/moresca_trk_$(corner).lib) \
+    $(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt .gds .def .spef _func.sdc _shift.sdc)
+SLOW_SESSION_FILES = $(addprefix $(VIEWS)/moresca_trk,_slow.lib .lef .v _pins.txt)
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC) flow/handoff.tcl
+VIEW_SESSION = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CURDIR)/$(FUNC_SDC)
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views VARIANT=base
+	$(MAKE) --no-print-directory handoff-views VARIANT=shrink
+	python3 scripts/pin_identity.py $(BASE_DEF) $(SHRINK_DEF) > $(HANDOFF)/pin_identity.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_identity.txt; exit $$status
+	@echo "handoff: views of both revisions written to $(HANDOFF)"
+
+handoff-views: $(VIEW_FILES)
+
+# The routed results are taken as they are and never rebuilt here
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
+	@echo "handoff: $@ is missing, run make final VARIANT=$(VARIANT) first"; exit 1
+
+# One session a corner, the slow one also writing abstract, netlist and pin table
+$(SLOW_SESSION_FILES) &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS) $(HANDOFF)/logs
+	$(VIEW_SESSION) CORNER=slow LIB=$(VIEWS)/moresca_trk_slow.lib LEF=$(VIEWS)/moresca_trk.lef \
+	    NETLIST=$(VIEWS)/moresca_trk.v PINS=$(VIEWS)/moresca_trk_pins.txt \
+	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_slow.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_slow.log; rm -f $(SLOW_SESSION_FILES); exit 1; }
+	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_slow.log
+$(VIEWS)/moresca_trk_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS) $(HANDOFF)/logs
+	$(VIEW_SESSION) CORNER=$* LIB=$@ $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$*.log; rm -f $@; exit 1; }
+	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_$*.log
+
+# Copy layout, parasitics and constraints
+$(addprefix $(VIEWS)/moresca_trk.,gds def spef): $(VIEWS)/moresca_trk.%: $(RESULTS)/6_final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/moresca_trk_%.sdc: constraints/moresca_trk_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Early sign-off on the placed design
 early:

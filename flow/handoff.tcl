@@ -1,0 +1,129 @@
+# Hand-off views of one corner
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corner $::env(CORNER)
+
+# Read the corner's libraries alone
+# A session with several corners gives every view the slow clock-to-output.
+switch $corner {
+    slow {
+        set cell_corner slow_1p08V_125C
+        set sram_corner slow_1p08V_125C
+    }
+    typ {
+        set cell_corner typ_1p20V_25C
+        set sram_corner typ_1p20V_25C
+    }
+    fast {
+        set cell_corner fast_1p32V_m40C
+        set sram_corner fast_1p32V_m55C
+    }
+    default {
+        error "handoff: unknown corner $corner, expected slow, typ or fast"
+    }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach sram $srams {
+    read_liberty $sram_lib/${sram}_$sram_corner.lib
+}
+read_db $::env(ODB)
+puts "handoff: $corner corner, [llength [get_cells *]] instances"
+
+# Time the routed design with the flow's extraction
+# The constraints name their driving cell without a library, so each session
+# takes it from its own corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+puts [format "handoff: %s setup worst %.3f ns, hold worst %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+
+# Write the timing model
+write_timing_model -library_name moresca_trk_$corner -cell_name moresca_trk $::env(LIB)
+
+# Give the cell the area of its outline
+# The model sums the areas of the instances, fill included, where the chip
+# counts the footprint of the block.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set outline_area [format %.3f [expr {[$die dx] / $units * [$die dy] / $units}]]
+set model [open $::env(LIB)]
+set text [read $model]
+close $model
+if {![regsub -line {^(\s*area :) [0-9.]+;} $text "\\1 $outline_area;" text]} {
+    error "handoff: no cell area in $::env(LIB)"
+}
+set model [open $::env(LIB) w]
+puts -nonewline $model $text
+close $model
+puts "handoff: wrote $::env(LIB), area $outline_area um2"
+
+# Write the abstract, netlist and pin table in one session only
+if {[info exists ::env(LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+    puts "handoff: wrote $::env(LEF)"
+}
+if {[info exists ::env(NETLIST)]} {
+    write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} $::env(NETLIST)
+    puts "handoff: wrote $::env(NETLIST)"
+}
+if {[info exists ::env(PINS)]} {
+    set rows {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set x0 [$box xMin]
+                set x1 [$box xMax]
+                # Join the pieces of each supply strap into one rectangle
+                set key [expr {$supply ? "$layer $x0 $x1" : [llength $shapes]}]
+                if {[dict exists $shapes $key]} {
+                    lassign [dict get $shapes $key] layer x0 y0 x1 y1
+                    dict set shapes $key [list $layer $x0 [expr {min($y0, [$box yMin])}] \
+                        $x1 [expr {max($y1, [$box yMax])}]]
+                } else {
+                    dict set shapes $key [list $layer $x0 [$box yMin] $x1 [$box yMax]]
+                }
+            }
+        }
+        if {![dict size $shapes]} {
+            error "handoff: port $name has no pin shape"
+        }
+        dict for {key shape} $shapes {
+            lassign $shape layer x0 y0 x1 y1
+            if {$supply} {
+                set edge core
+                set order [list 4 $x0]
+            } elseif {$y1 >= [$die yMax]} {
+                set edge north
+                set order [list 0 $x0]
+            } elseif {$x1 >= [$die xMax]} {
+                set edge east
+                set order [list 1 [expr {-$y0}]]
+            } elseif {$y0 <= [$die yMin]} {
+                set edge south
+                set order [list 2 $x0]
+            } elseif {$x0 <= [$die xMin]} {
+                set edge west
+                set order [list 3 [expr {-$y0}]]
+            } else {
+                error "handoff: port $name is on no edge"
+            }
+            lappend rows [list {*}$order [format "%-16s %-5s %-9s %10.3f %10.3f %10.3f %10.3f" $name $edge $layer \
+                [expr {$x0 / $units}] [expr {$y0 / $units}] [expr {$x1 / $units}] [expr {$y1 / $units}]]]
+        }
+    }
+    set table [open $::env(PINS) w]
+    puts $table [format "# %-14s %-5s %-9s %10s %10s %10s %10s" pin edge layer x0 y0 x1 y1]
+    foreach row [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+        puts $table [lindex $row 2]
+    }
+    close $table
+    puts "handoff: wrote $::env(PINS), [llength $rows] pin shapes"
+}
