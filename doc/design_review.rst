@@ -107,10 +107,13 @@ the covering runs had been made when this table was written.
        kept west and east Metal3 pins 0.175 µm off their tracks in revision
        B.
      - medium
-     - The strip is a multiple of 30.24 µm, a whole number of rows and of
-       Metal3 tracks.
-     - Pin-identity script, which also checks that each kept pin lies on
-       its track in both revisions. DRC of revision B at sign-off.
+     - The strip is a whole number of rows. The block's Metal3 tracks have
+       the technology LEF's pitch of 0.42 µm from the die origin, nine to a
+       row, so a strip of whole rows keeps the pins on their tracks. The
+       frozen strip is 28 rows (105.84 µm).
+     - Pin-identity script (``make pin-identity``), which also checks that
+       each kept pin lies on its track in both revisions. DRC of revision B
+       at sign-off.
    * - 9
      - Utilization taken from the scan netlist leaves out the 15 to 20%
        that repair and the clock tree add. Routed utilization then reads
@@ -140,9 +143,11 @@ the covering runs had been made when this table was written.
      - Revision B's outline is 4.6:1 against about 4:1.
      - low
      - None. Revision B follows from revision A by a full-length strip at
-       55%, which fixes its aspect ratio at 4 x 55/48. Revision A is 4:1.
-     - Floorplan check in CI, which reports the aspect ratio of both
-       revisions.
+       55%, which fixes its aspect ratio at 4 x 55/48. Revision A is 4.03:1
+       and revision B 4.61:1.
+     - Floorplan check, which holds each revision's aspect ratio within
+       0.25 of 4:1 and of 4 x 55/48, and a goal on the aspect ratio in each
+       sign-off configuration.
    * - 12
      - SRAM capture registers within 30 µm of the data pins cannot stand
        outside a 40 µm halo.

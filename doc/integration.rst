@@ -18,35 +18,44 @@ The block comes in two outlines that share one netlist and one cell name,
    :header-rows: 1
 
    * - Revision
-     - Core (estimate)
+     - Die
+     - Core
      - Utilization
      - Aspect ratio
      - Neighbour to the south
    * - A
-     - about 3,600 x 900 µm
-     - 48%
-     - 4:1
+     - 3,375.84 x 850.50 µm
+     - 3,366.24 x 835.38 µm
+     - 48.00%
+     - 4.03:1
      - the current canceller
    * - B
-     - about 3,600 x 779 µm
-     - 55%
-     - 4.6:1
+     - 3,375.84 x 744.66 µm
+     - 3,366.24 x 729.54 µm
+     - 54.97%
+     - 4.61:1
      - the canceller's next revision, which takes a full-length strip off
        the block's south edge
 
-The sizes are the plan's estimates. The outline is set from the first
-synthesis and frozen at RTL freeze, and the LEF views give the final
-figures. Revision B is revision A less a strip of h along the south edge,
-where h is a multiple of 30.24 µm (120.96 µm for the estimate).
+These are the built outlines, as ``make utilization`` and each revision's
+sign-off run report them. Utilization is the standard-cell area of the
+scan netlist plus the SRAM area over the core area, so the two revisions
+compare directly. The LEF views have the same outlines.
+
+Revision B is revision A less a strip of 105.84 µm (28 rows of 3.78 µm)
+along the south edge. The horizontal tracks on Metal3 have a pitch of
+0.42 µm from the die origin, nine to a row, so a strip of whole rows
+leaves the west and east pins on their tracks in both revisions.
 
 In the chip's frame revision B keeps the north edge of revision A. Each LEF
 view has its origin at the block's south-west corner, so when you swap
-revision B in, place its origin h further north than revision A's. Then:
+revision B in, place its origin 105.84 µm further north than revision A's.
+Then:
 
 - the north pins are unchanged,
 - the west and east pins are unchanged in position, layer and size,
-- the south pins move north with the edge by h and keep their order and x
-  positions.
+- the south pins move north with the edge by 105.84 µm and keep their
+  order and x positions.
 
 The hand-off's pin-identity check compares the two revisions in this frame.
 It fails on any difference in the north, west and east pins, and on a kept
@@ -55,12 +64,14 @@ pin that is off its routing track in either revision.
 Pins
 ----
 
-Signal pins are on Metal4 on the north and south edges, and on Metal3 on
-the west and east edges. The west and east pins lie within the part of the
-edge that revision B keeps, between the two strips of SRAMs. The exact pin
-positions come from the flow's pin placement script and will be listed here
-once the block is placed. The counts are for three lanes, and each ready
-bus is L bits wide.
+The block is built with two lanes, so every ready bus is 2 bits wide, and
+it has 336 signal pins. Each signal pin is 0.28 µm wide and reaches 1.0 µm into the
+block. The pins are on Metal4 at a pitch of 1.92 µm on the north and south
+edges, and on Metal3 at a pitch of 1.68 µm on the west and east edges. The
+west and east pins lie within the part of the edge that revision B keeps,
+between the two strips of SRAMs. The table gives the range of pin centres
+along each edge, from the block's south-west corner. The pin table of the
+hand-off (``moresca_trk_pins.txt``) gives the rectangle of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -69,47 +80,59 @@ bus is L bits wide.
      - Ports
      - Pins
      - Layer
-     - Position
+     - Revision A (µm)
+     - Revision B (µm)
    * - North
-     - ``smp_valid``, ``smp_ready[2:0]``, ``smp_first``, ``smp_lane[1:0]``,
+     - ``smp_ready[1:0]``, ``smp_valid``, ``smp_first``, ``smp_lane[1:0]``,
        ``smp_data[63:0]``
-     - 71
+     - 70
      - Metal4
-     - centre, in the gap between the ring SRAMs
+     - x 1,621.92 to 1,754.40
+     - same
    * - South
-     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data[63:0]``
+     - ``est_ready``, ``est_valid``, ``est_last``, ``est_data[63:0]``
      - 67
      - Metal4
-     - near the centre, beside the record queue
+     - x 1,102.56 to 1,229.28
+     - same
    * - West
-     - ``dsc_valid``, ``dsc_ready[2:0]``, ``dsc_last``, ``dsc_lane[1:0]``,
-       ``dsc_data[31:0]``, ``sym_valid``, ``sym_ready[2:0]``,
-       ``sym_first``, ``sym_lane[1:0]``, ``sym_data[31:0]``
-     - 78
+     - ``sym_data[31:0]``, ``sym_lane[1:0]``, ``sym_first``,
+       ``sym_valid``, ``sym_ready[1:0]``, ``dsc_ready[1:0]``,
+       ``dsc_valid``, ``dsc_last``, ``dsc_lane[1:0]``, ``dsc_data[31:0]``
+     - 76
      - Metal3
-     - kept band
+     - y 414.96 to 540.96
+     - y 309.12 to 435.12
+   * - East
+     - ``scan_out[15:0]``, ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - 34
+     - Metal3
+     - y 525.00 to 580.44
+     - y 419.16 to 474.60
+   * - East
+     - ``presetn``, ``pclk``, ``clk``, ``rst_n``
+     - 4
+     - Metal3
+     - y 518.28 to 523.32
+     - y 412.44 to 417.48
    * - East
      - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``,
        ``pwdata[31:0]``, ``pstrb[3:0]``, ``prdata[31:0]``, ``pready``,
        ``pslverr``
      - 85
      - Metal3
-     - kept band
-   * - East
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - 4
-     - Metal3
-     - kept band
-   * - East
-     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 34
-     - Metal3
-     - kept band
+     - y 375.48 to 516.60
+     - y 269.64 to 410.76
    * - Over the core
      - ``VDD``, ``VSS``
-     - straps
+     - 89 straps
      - TopMetal1
      - full height
+     - full height
+
+The pins of each row follow the order of the ports column, from west to
+east on the north and south edges and from north to south on the west and
+east edges, with buses from bit 0 up.
 
 Inside its outline the block routes signals on Metal1 to Metal5 and its
 supply on Metal5 and TopMetal1. Over the block, the chip can route on
@@ -145,8 +168,38 @@ Clocks and resets
      - asynchronous
 
 Both clocks enter on the east edge, and the block's clock trees start at
-those pins. The Liberty views give the insertion delay of each clock to the
-port registers, which lie within 300 ps of their mean arrival.
+those pins. The insertion delays below are the mean arrival over each
+clock's flip-flops, with the range in parentheses, as ``make clocks``
+measures them on the routed design without OCV derates. They include the
+delay of the constraints' driving cell (``sg13g2_buf_4``) into the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk``
+     - A
+     - 1.683 (1.590 to 1.753)
+     - 0.776 (0.745 to 0.788)
+   * - ``clk``
+     - B
+     - 1.689 (1.636 to 1.742)
+     - 0.747 (0.723 to 0.770)
+   * - ``pclk``
+     - A
+     - 0.596 (0.591 to 0.601)
+     - 0.264 (0.262 to 0.267)
+   * - ``pclk``
+     - B
+     - 0.317 (0.315 to 0.321)
+     - 0.135 (0.133 to 0.137)
+
+The registers at the ports lie within 300 ps of their clock's mean
+arrival. The timing views give each tree from the pin onward as a function
+of the slew at the pin, so the delay of your own driver comes on top.
 
 Each reset is asserted asynchronously and released inside the block
 through a synchronizer, two cycles of its own clock after the pin rises.
@@ -167,15 +220,19 @@ functional mode. ``test_mode`` bypasses the reset synchronizers, so
 ``rst_n`` and ``presetn`` reach the registers directly. ``scan_en`` high
 selects shift and forces the lane clock gates on. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` and holds registers of one clock only.
-The chains are stitched during layout, so their order and lengths (about
-470 flip-flops each) are known from the routed netlist.
+Chains 0 to 14 hold the 6,875 flip-flops on ``clk``, 458 or 459 each, and
+chain 15 holds the 74 flip-flops on ``pclk``. The chains are stitched by
+location during layout, so the two revisions have the same chain lengths
+but a different order within each chain. Take the order from the routed
+netlist of the revision that you use.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are TopMetal1 straps over the full height of the block.
-TopMetal2 belongs to the chip. Your TopMetal2 straps cross the block's
-straps and feed the block where they cross. The block keeps its static drop
+``VDD`` and ``VSS`` are TopMetal1 straps over the full height of the block,
+2.2 µm wide and alternating every 37.8 µm from the first ``VDD`` strap at
+x = 17.3 µm. TopMetal2 belongs to the chip. Your TopMetal2 straps cross the
+block's straps and feed the block where they cross. The block keeps its static drop
 within 2.5% of the supply on each rail when the crossings are about 100 µm
 apart along each strap, so keep your TopMetal2 pitch over the block at
 100 µm or finer. Your grid's drop up to the crossings adds to the
@@ -183,16 +240,19 @@ block's, so budget it within the rest of the chip's limit. The SRAMs'
 array supply is joined to ``VDD`` inside the block, and the block has no
 other supply.
 
-The pin-identity check covers signal pins. Compare the supply straps of the
-two revisions in their LEF views.
+The pin-identity check covers signal pins. The supply straps of the two
+revisions have the same x positions, and you can compare them in the pin
+tables or the LEF views.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions and writes their views to
+``make handoff`` writes the views of both revisions to
 ``build/handoff/moresca_trk/`` (revision A) and
-``build/handoff/moresca_trk_shrink/`` (revision B). The views are build
-products and are not kept in the repository.
+``build/handoff/moresca_trk_shrink/`` (revision B). It reads the routed
+results of each revision as they are and never rebuilds them, so run
+``make final`` for ``VARIANT=base`` and ``VARIANT=shrink`` first. The
+views are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +265,20 @@ products and are not kept in the repository.
      - full layout with the SRAMs merged
    * - Abstract
      - ``moresca_trk.lef``
-     - outline, pins and routing obstructions
+     - outline, pins with their antenna figures, and an obstruction over
+       the whole outline on Metal1 to TopMetal1
    * - Timing
      - ``moresca_trk_slow.lib``, ``moresca_trk_typ.lib``,
        ``moresca_trk_fast.lib``
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
-       -40 C), one corner each
+     - functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C), one corner each
    * - Netlist
      - ``moresca_trk.v``
-     - routed netlist with scan chains and clock tree
+     - routed netlist with scan chains and clock tree, without fill cells
+       and antenna diodes
    * - Parasitics
-     - ``moresca_trk_slow.spef``, ``moresca_trk_typ.spef``,
-       ``moresca_trk_fast.spef``
-     - extracted for each corner
+     - ``moresca_trk.spef``
+     - the flow's extraction of the routed layout, for every corner
    * - Constraints
      - ``moresca_trk_func.sdc``, ``moresca_trk_shift.sdc``
      - one for each mode
@@ -226,10 +287,25 @@ products and are not kept in the repository.
      - placed and routed design
    * - Pin placement
      - ``moresca_trk_pins.txt``
-     - one line per pin with name, edge, layer and rectangle
+     - one line for each signal pin and each supply strap with name, edge,
+       layer and rectangle in µm
+
+Each timing view is written in a session that loads only its own corner's
+libraries, because with several corners loaded the fast view would get the
+slow clock-to-output. The SRAMs' fast libraries are characterized at
+-55 C. The setup and hold arcs include the block's 5% OCV derates. The
+delays and clock tree paths carry no derate, so your own derates apply to
+them as to any cell. The cell area in the timing views is the area of the
+die.
+
+The kit's extraction rules hold a single model, so the flow extracts the
+routed layout once and the same SPEF serves every corner. The constraints
+are those of the design itself. They source the sign-off command's SDC
+helper, which sets each port budget against the block's mean clock arrival.
 
 ``make handoff`` also writes ``build/handoff/pin_identity.txt``, the result
-of the pin-identity check between the two revisions. The sign-off
-configurations are ``signoff/moresca_trk.toml`` and
-``signoff/moresca_trk_shrink.toml`` in the repository, and sign-off writes
-its report for each to ``build/signoff/``.
+of the pin-identity check between the two revisions, and fails when that
+check fails. The log of each session, with its worst setup and hold slack,
+is in ``build/handoff/logs/``. The sign-off configurations are
+``signoff/moresca_trk.toml`` and ``signoff/moresca_trk_shrink.toml`` in the
+repository, and sign-off writes its report for each to ``build/signoff/``.

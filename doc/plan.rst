@@ -17,9 +17,10 @@ and sends an estimate record to the canceller.
 
 What you see at the ports and registers, and the arithmetic of a lane, are
 given in the interface specification. This plan gives the structure behind
-them and derives the main sizes and budgets. The cell counts are estimates
-until the first synthesis, and no figure in this document has yet been
-taken from synthesis or layout.
+them and derives the main sizes and budgets. Tables marked as estimates
+hold the plan's figures from before synthesis. Measured figures come from
+the frozen RTL and name the run that gave them, which is recorded in
+``runs/``.
 
 Lanes and units
 ---------------
@@ -108,8 +109,35 @@ lane costs 8,850 cells and the shared units 5,100.
      - 14
      - 52.2
 
-The first synthesis records the cell count of each module in ``runs/``,
-together with the lane count that follows from it.
+The first synthesis gave about 17,800 cells a lane and 5,000 shared cells,
+twice the budget above, mostly in the window and run queues and the
+load-enable multiplexers of the loop registers. Three lanes would have
+taken 60,000 cells and two took 40,546, so L is 2. The run record of the
+first synthesis gives the figures by module.
+
+.. list-table:: Cells of the frozen RTL, from ``make synth``
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flip-flops
+     - Area (µm²)
+   * - Lane 0
+     - 17,755
+     - 2,645
+     - 270,280
+   * - Lane 1
+     - 17,803
+     - 2,645
+     - 270,843
+   * - Shared units
+     - 4,988
+     - 1,659
+     - 111,771
+   * - Total
+     - 40,546
+     - 6,949
+     - 652,894
 
 Lane pipeline
 -------------
@@ -179,8 +207,10 @@ limit on the turnaround. The planned 28 cycles give a period of 157.
 
 A lane that finishes 64 chips every P cycles, at 32 cycles a chip, tracks
 2,048 / P times the chip rate. The specification asks for 12.8 per lane
-(P = 160). The plan gives 13.04 per lane (P = 157), or 39.1 for three
-lanes.
+(P = 160). The plan gives 13.04 per lane (P = 157). The testbench's
+sustained workload measures a mean period of 156.68 cycles and a longest
+turnaround of 28 cycles, or 13.07 times the chip rate per lane and 26.14
+for the two lanes.
 
 A lane that finds its ring short of samples, its symbols missing or no room
 for its record waits at the sub-block boundary. Period and turnaround are
@@ -230,7 +260,7 @@ ties the bit mask high, ties ``A_DLY`` to 1 and holds the BIST port idle.
      - 784.48 x 118.78
      - one FIFO of 2-word records
 
-For three lanes the eleven macros take 0.80 mm².
+The two lanes' eight macros take 0.60 mm² (595,859 µm²).
 
 Floorplan
 ---------
@@ -242,52 +272,52 @@ their utilizations compare directly. Repair and the clock tree add about 15
 to 20% to the cell area, so the floorplan check also reports utilization
 after routing and the placement density of each lane column.
 
-.. list-table:: Main sizes (three lanes)
+.. list-table:: Main sizes at RTL freeze (two lanes)
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
-   * - Standard-cell area, from the first synthesis
-     - estimate of the cell budget
-     - 0.75 mm² (estimate)
+   * - Standard-cell area
+     - scan netlist of the frozen RTL
+     - 754,025 µm²
    * - Macro area
-     - 6 x 416.64 x 191.34 + 3 x 236.80 x 191.34 + 2 x 784.48 x 118.78 µm²
-     - 0.80 mm²
+     - 4 x 416.64 x 191.34 + 2 x 236.80 x 191.34 + 2 x 784.48 x 118.78 µm²
+     - 595,859 µm²
    * - Core area, revision A
-     - (0.75 + 0.80) / 0.48
-     - 3.23 mm²
+     - (754,025 + 595,859) / 0.48
+     - 2.812 mm²
    * - Core outline, revision A
-     - 4:1 at 3.23 mm²
-     - about 3,600 x 900 µm
+     - 221 rows of 3.78 µm at about 4:1
+     - 3,366.24 x 835.38 µm (4.03:1)
+   * - Die, revision A
+     - core with 4.80 µm and 7.56 µm margins
+     - 3,375.84 x 850.50 µm
    * - Strip height
      - 191.34 µm macro + 40 µm halo
      - 231.34 µm
    * - Band between the strips, revision A
-     - 900 - 2 x 231.34
-     - 437 µm
+     - 835.38 - 2 x 231.34
+     - 372.7 µm
    * - North strip
-     - 6 x 416.64 + 370 µm centre gap
-     - 2,870 µm
+     - 4 x 416.64 + 2 x 10.08 + 370 µm centre gap
+     - 2,057 µm
    * - Shrink strip
-     - 4 x 30.24, against 900 x 7/55 = 114.5
-     - 120.96 µm
+     - 28 rows, against 835.38 x 7/55 = 106.3
+     - 105.84 µm
    * - Core outline, revision B
-     - 900 - 120.96
-     - about 3,600 x 779 µm
+     - 835.38 - 105.84
+     - 3,366.24 x 729.54 µm (4.61:1)
    * - Utilization, revision B
-     - 48% x 900 / 779.04
-     - 55.4%
-   * - Aspect ratio, revision B
-     - 3,600 / 779
-     - 4.6:1
+     - 48.00% x 835.38 / 729.54
+     - 54.97%
    * - Band between the strips, revision B
-     - 779.04 - 2 x 231.34
-     - 316 µm
+     - 729.54 - 2 x 231.34
+     - 266.9 µm
 
-The first row is the plan's estimate. The outline is set again from the
-figures of the first synthesis and frozen at RTL freeze, and the rows that
-depend on the cell area are recomputed then.
+The outline is derived from the scan netlist by ``scripts/utilization.py
+--outline``, which picks the row count that gives 48% at about 4:1 and a
+strip of whole rows that gives about 55% for revision B.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -313,13 +343,11 @@ halos as placement keep-outs. The pins of these SRAMs all lie on one long
 edge, which faces the band in both strips. The strips block Metal1 to
 Metal4, so the SRAM buses leave the strips only through their pin faces.
 
-With three lanes the north strip holds six ring macros (2,500 µm) and the
-centre gap, 2,870 µm in all, and the gap falls between the two ring macros
-of lane 1. The remaining 720 µm of the edge lies at the two ends, above
-dispatch and the APB block. A fourth lane would widen the north strip to
-3,703 µm, which still fits the core of about 4,050 x 1,010 µm that four
-lanes need. The south strip holds 2,279 µm of macros, and the rest of its
-length holds rows.
+With two lanes the north strip holds four ring macros (1,687 µm) and the
+centre gap, and each lane's pair sits above the middle of its column. The
+rest of the edge lies at the two ends, above dispatch and the APB block.
+The south strip holds 2,042 µm of macros, and the rest of its length holds
+rows.
 
 The router's write spine runs west and east along the pin face of the north
 strip, and the dispatch and record spines run along the pin face of the
@@ -335,8 +363,8 @@ and the estimate pins sit on the south edge beside the record queue.
 Descriptor and symbol pins are on the west edge beside dispatch. APB,
 clock, reset and test pins are on the east edge. West and east pins lie
 within the band of revision B, so they keep their positions in both
-revisions. The east edge carries the most pins, 123 for three lanes, which
-take about 250 µm of the 316 µm at a spacing of 2 µm.
+revisions. The east edge carries the most pins, 123, which take 206 µm of
+the 267 µm band at a pitch of 1.68 µm.
 
 Clocks
 ------
@@ -408,6 +436,14 @@ registers and up to 0.5 ns ahead of them.
      - about 0.8
 
 The budget leaves out the early SRAM clock, which adds up to 0.5 ns.
+
+The tree builder balances the SRAMs' internal clock latency, which left
+the two queue SRAMs about 0.7 ns ahead of their registers at the slow
+corner. After the tree, and before timing repair, the flow measures each
+SRAM's lead over the registers that feed it or read it and adds buffers
+ahead of its clock pin while the lead exceeds 0.4 ns. ``make clocks``
+checks the lead of every SRAM and the spread of the port registers on the
+routed layout, at each corner.
 Placing the capture registers beyond the 40 µm halo, within 60 µm of the
 pins rather than 30 µm, costs about 10 ps of wire delay.
 
@@ -501,19 +537,23 @@ Concurrent requests.
 Scan
 ----
 
-Full scan uses 16 chains, stitched by location after placement. About
-7,500 flip-flops give chains of about 470, so a load takes about 19 µs at
-25 MHz. A chain never mixes ``clk`` and ``pclk`` registers, and no chain
+Full scan uses 16 chains, stitched by location after placement. The
+6,949 flip-flops give 15 chains of 458 or 459 on ``clk`` and one of 74 on
+``pclk``, so a load takes about 18.4 µs at 25 MHz. A chain never mixes ``clk`` and ``pclk`` registers, and no chain
 ends on the first stage of a synchronizer. ``scan_en`` forces each lane's
 clock gate on. A shift simulation covers all 16 chains.
 
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, Metal5 straps over the rows and
-over all SRAMs, and TopMetal1 straps over the full height. The Metal5
-straps cross the macros' supply pins, which run on Metal4. The TopMetal1
-straps are the block's VDD and VSS pins. TopMetal2 is left to the chip.
+The grid has Metal1 rails along the rows, TopMetal1 straps 2.2 µm wide at
+a pitch of 75.6 µm over the full height, and Metal5 straps over every
+SRAM. The rails join the TopMetal1 straps through via stacks. The Metal5
+straps cross the macros' supply pins, which run on Metal4, and join
+TopMetal1 above them. Metal5 straps along the rows were left out, because
+they blocked the via stacks over 15 µm of rows and left rails unconnected.
+The TopMetal1 straps are the block's VDD and VSS pins. TopMetal2 is left to
+the chip.
 
 The static drop must stay within 2.5% of the supply on each rail (30 mV at
 1.2 V). Sign-off feeds the grid only where the chip's TopMetal2 straps cross
@@ -529,17 +569,14 @@ The canceller's next revision adds buffering and takes a full-length strip
 off the block's south edge, so the block is delivered in two outlines.
 Revision A is the 4:1 outline at 48%. Revision B removes the strip, which
 raises utilization to 55% and needs a core of 48/55 of revision A's, that
-is a strip of 7/55 of the height (114.5 µm of 900 µm).
+is a strip of 7/55 of the height (106.3 µm of 835.38 µm).
 
-The strip is a whole number of 30.24 µm steps. That step is eight rows of
-3.78 µm and a whole number of Metal3 tracks at both the 0.42 µm pitch of
-the technology LEF and the 0.48 µm pitch of the platform's tracks, so kept
-pins stay on their tracks. For 900 µm, four steps give 120.96 µm and 55.4%.
-Utilization within half a point of 55% needs a strip of 11.9% to 13.5% of
-the height, a window of about 14 µm. The window is narrower than one step,
-so revision A's height is chosen at freeze to put a multiple of 30.24 µm
-inside it. Revision B's aspect ratio follows from revision A's, 4 x 55/48
-or about 4.6:1.
+The strip is a whole number of rows, 28 rows or 105.84 µm, which gives
+54.97%. The block's horizontal tracks on Metal3 have the technology LEF's
+pitch of 0.42 µm from the die origin, and a row of 3.78 µm is nine of them,
+so the kept west and east pins stay on their tracks in both revisions.
+Revision B's aspect ratio follows from revision A's, 4 x 55/48 or about
+4.6:1 (4.61:1).
 
 The netlist is the frozen one. Macros, placement, clock tree, buffering and
 routing are redone. The north edge and its pins stay put. West and east
@@ -549,5 +586,37 @@ frame, in which the north edge does not move. Both revisions must meet
 every target, and revision B has a separate sign-off configuration with
 the same limits.
 
-Revision B's band is 316 µm tall against 437 µm, so its placement is judged
+Revision B's band is 267 µm tall against 373 µm, so its placement is judged
 on the density of each lane column as well as on utilization.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d6a0a05, which is the last commit that changed
+``rtl/`` and the design description. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+The frozen outline and size of revision A are:
+
+.. list-table:: Revision A at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 3,375.84 x 850.50 µm
+   * - Core
+     - 3,366.24 x 835.38 µm (4.03:1)
+   * - Utilization by the plan's definition
+     - 48.00%
+   * - Cells after synthesis
+     - 40,546, of which 6,949 flip-flops
+   * - Cells after routing, without fill
+     - 47,286
+   * - Macros
+     - 8
+
+The utilization and cell figures come from ``make utilization`` and ``make
+synth`` on the build of the flow at the sign-off run of revision A that
+``runs/runs.rst`` records. After routing the same cells take 50.07% of the
+core, and each lane column holds 48.7% and 48.9% of the band between the
+strips.
