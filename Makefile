@@ -58,6 +58,8 @@ $(RESULTS)/2_2_floorplan_macro.odb: flow/layout_plan.tcl flow/macros.tcl
 	@rm -f $@
 $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	@rm -f $@
+$(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl
+	@rm -f $@
 
 # Layout stages
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
@@ -69,7 +71,7 @@ place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
 
 # Later stages
-cts: place
+cts: place $(RESULTS)/4_1_cts.odb
 	$(LAYOUT) cts
 
 route: cts

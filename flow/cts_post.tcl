@@ -7,6 +7,30 @@ set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC_FILE)
 estimate_parasitics -placement
 
+# Split the loads of a clock port that drives more than eight pins
+# The tree builder can hang all leaf buffers of a small tree on the port, as it
+# did with twelve on pclk in the second revision, which breaks the fanout limit
+# of 8 at the port. Each group of loads, taken from west to east, gets a buffer.
+set block [ord::get_db_block]
+foreach clock_name {clk pclk} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $clock_name]] -filter "direction == input"]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach pin $loads {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lappend placed [list [lindex [$inst getLocation] 0] $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set group [lmap entry [lrange $placed $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group \
+            -buffer_name ${clock_name}_port_split -net_name ${clock_name}_port_split
+    }
+    puts "clocks: $clock_name drove [llength $loads] pins, now $groups buffers"
+}
+
 # Delay the clock of each SRAM that leads its registers by more than 0.4 ns
 # The tree builder balances the SRAMs' internal clock latency, so the queue SRAMs
 # arrive about 0.7 ns ahead of their registers. The target window is 0 to 0.5 ns,
