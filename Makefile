@@ -26,7 +26,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
-    ci clean
+    signoff-variant ci clean
 
 all: place
 
@@ -221,18 +221,32 @@ equiv:
 bench:
 	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
 
-# Full sign-off of the routed design, then the checks that sign-off does not make
-OWN_CHECKS = check-floorplan utilization clocks scan-shift fourstate
+# Full sign-off of both revisions, each with the checks that sign-off does not
+# make, then the checks that span both. Revision B's frozen table reads
+# revision A's layout, so revision A goes first.
 SIGNOFF_CORES ?= 10
-signoff: final
+SIGNOFF_CONFIG = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink).toml
+OWN_CHECKS = check-floorplan utilization clocks scan-shift
+signoff:
 	@failed=""; \
-	signoff run signoff/moresca_trk.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	for variant in base shrink; do \
+	    $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	done; \
+	for check in fourstate pin-identity; do \
 	    echo "own check: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off run and own checks finished"
+	echo "signoff: both revisions' sign-off runs and the own checks finished"
+
+signoff-variant: final
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check ($(VARIANT))"; \
+	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
 
 ci:
 	bash .ci/run

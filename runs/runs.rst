@@ -1,8 +1,9 @@
 Runs
 ====
 
-Figures of revision A (4:1 band, two lanes) come from the RTL of commit
-d6a0a05, which is unchanged since, and the layout flow of commit aa0510a.
+Each run that decided something is listed here. The RTL is that of commit
+d6a0a05 throughout, and each row names the flow's commit. Records of the
+later runs are in ``02_revision_a_freeze.rst`` and ``03_revision_b.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +15,7 @@ d6a0a05, which is unchanged since, and the layout flow of commit aa0510a.
      - Hold (ns)
      - Overflow
      - DRC
-     - Area (um2)
+     - Area (µm²)
    * - First synthesis, three lanes
      - synthesis
      - -1.12 (netlist estimate)
@@ -23,7 +24,7 @@ d6a0a05, which is unchanged since, and the layout flow of commit aa0510a.
      - not run
      - not run
      - 958,867 cells
-   * - Revision A, two lanes, full sign-off
+   * - Revision A, 3.45:1 outline, full sign-off (aa0510a)
      - GDS and sign-off
      - +0.986 (slow, func)
      - 0
@@ -31,9 +32,42 @@ d6a0a05, which is unchanged since, and the layout flow of commit aa0510a.
      - 0
      - 0
      - 804,216 cells, 2,812,166 core
+   * - Revision A, 4:1 outline, SRAM clocks in the window, ``make
+       signoff`` from a clean checkout (278083f)
+     - GDS, sign-off (FAIL on ``record`` only) and own checks
+     - +0.917 (slow, func)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 812,506 cells, 2,812,090 core
+   * - Revision B, first layout (278083f)
+     - GDS and sign-off, stopped at DRC
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - ``pclk`` fanout 12 at the port
+   * - Revision A, recorded sign-off (90c473e)
+     - GDS and sign-off, SIGNOFF PASS
+     - +0.917 (slow, func)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 812,506 cells, 2,812,090 core
+   * - Revision B, recorded sign-off (90c473e)
+     - GDS and sign-off, SIGNOFF PASS
+     - +1.009 (slow, func)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 809,250 cells, 2,455,807 core
 
-Revision A sign-off
--------------------
+Revision A sign-off in the 3.45:1 outline
+-----------------------------------------
 
 The whole sign-off ran on the routed revision A. Every check passed but
 two: the mutant check failed only because its pending row had become
@@ -46,7 +80,7 @@ of 20 control mutants. The survivors are registers left out of reset.
 For the derotator's sample select and the coupling step count, reading
 the RTL shows that the stale value is never used, because the valid bits
 beside them are reset. The correlator's add strobe and the record
-queue's write strobe were not analysed.
+queue's write strobe are analysed in ``02_revision_a_freeze.rst``.
 
 Commit 31866c4 says that its cases add resets in mid sub-block and
 catch 27 of 30 mutants. They add no such resets, and the measured figure
@@ -67,6 +101,5 @@ um2 and macros 595,859 um2 over a core of 2,812,166 um2), 49.78 % after
 routing, and each lane column holds 46.9 % and 47.5 % of the band.
 Static IR drop is 0.09 % with the chip's feed points at a 100 um pitch.
 
-Not yet run: the second revision (shrink), the pin-identity check
-between revisions, the own scan shift simulation through every chain,
-and a single ``make signoff`` from a clean checkout.
+That layout was replaced by the 4:1 outline, so these figures no longer
+describe the design.

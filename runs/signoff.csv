@@ -3,12 +3,37 @@ moresca_trk,bench_chip_rate_multiple,26.14
 moresca_trk,bench_lanes,2
 moresca_trk,bench_subblock_cycles,156.68
 moresca_trk,bench_turnaround_cycles,28
-moresca_trk,cell_area_um2,804216
-moresca_trk,core_area_um2,2.81217e+06
-moresca_trk,die_area_um2,2.86805e+06
-moresca_trk,hold_slack_ns,0.056191
+moresca_trk,cell_area_um2,812506
+moresca_trk,core_area_um2,2.81209e+06
+moresca_trk,core_aspect_ratio,4.02959
+moresca_trk,die_area_um2,2.87115e+06
+moresca_trk,excepted_endpoints,14574
+moresca_trk,exceptions,15
+moresca_trk,hold_slack_ns,0.04877
 moresca_trk,lane_chip_rate_multiple,13.07
+moresca_trk,max_delays_ns,8
 moresca_trk,period_ns,8.138
-moresca_trk,power_mw,55.2323
-moresca_trk,setup_slack_ns,0.986163
+moresca_trk,power_mw,55.7022
+moresca_trk,setup_slack_ns,0.91705
 moresca_trk,synth_cells,40548
+moresca_trk,timed_endpoints,48953
+moresca_trk,wire_length_um,2.63281e+06
+moresca_trk_shrink,bench_chip_rate_multiple,26.14
+moresca_trk_shrink,bench_lanes,2
+moresca_trk_shrink,bench_subblock_cycles,156.68
+moresca_trk_shrink,bench_turnaround_cycles,28
+moresca_trk_shrink,cell_area_um2,809250
+moresca_trk_shrink,core_area_um2,2.45581e+06
+moresca_trk_shrink,core_aspect_ratio,4.6142
+moresca_trk_shrink,die_area_um2,2.51385e+06
+moresca_trk_shrink,excepted_endpoints,14574
+moresca_trk_shrink,exceptions,15
+moresca_trk_shrink,hold_slack_ns,0.050201
+moresca_trk_shrink,lane_chip_rate_multiple,13.07
+moresca_trk_shrink,max_delays_ns,8
+moresca_trk_shrink,period_ns,8.138
+moresca_trk_shrink,power_mw,56.635
+moresca_trk_shrink,setup_slack_ns,1.00926
+moresca_trk_shrink,synth_cells,40548
+moresca_trk_shrink,timed_endpoints,48953
+moresca_trk_shrink,wire_length_um,2.693e+06
