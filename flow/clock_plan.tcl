@@ -1,8 +1,16 @@
 # Clock structure queries
 
-# Return the pins of registers and macros that the given output pins reach
-# through at most depth combinational cells
-proc sequential_loads {pins depth} {
+# Return the pins of registers and macros that the given pins reach through at
+# most depth combinational cells, forward from output pins to the loads they
+# reach, or backward from input pins to the outputs that drive them
+proc sequential_reach {pins depth direction} {
+    if {$direction eq "forward"} {
+        set along input
+        set onward output
+    } else {
+        set along output
+        set onward input
+    }
     set found {}
     set frontier $pins
     for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
@@ -10,12 +18,12 @@ proc sequential_loads {pins depth} {
         foreach pin $frontier {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                set cell [get_cells -of_objects $load]
+            foreach reached [get_pins -quiet -of_objects $net -filter "direction == $along"] {
+                set cell [get_cells -of_objects $reached]
                 if {[get_property $cell is_sequential] || [get_property $cell is_memory]} {
-                    dict set found [get_full_name $load] $load
+                    dict set found [get_full_name $reached] $reached
                 } else {
-                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == $onward"]
                 }
             }
         }
@@ -24,28 +32,12 @@ proc sequential_loads {pins depth} {
     return [dict values $found]
 }
 
-# Return the output pins of registers and macros that drive the given input pins
-# through at most depth combinational cells
+proc sequential_loads {pins depth} {
+    return [sequential_reach $pins $depth forward]
+}
+
 proc sequential_drivers {pins depth} {
-    set found {}
-    set frontier $pins
-    for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
-        set next {}
-        foreach pin $frontier {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                set cell [get_cells -of_objects $driver]
-                if {[get_property $cell is_sequential] || [get_property $cell is_memory]} {
-                    dict set found [get_full_name $driver] $driver
-                } else {
-                    lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict values $found]
+    return [sequential_reach $pins $depth backward]
 }
 
 # Return the clock pins of the registers, not macros, that own the given pins
