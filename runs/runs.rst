@@ -4,6 +4,11 @@ Runs
 Each run that decided something is listed here. The RTL is that of commit
 d6a0a05 throughout, and each row names the flow's commit. Records of the
 later runs are in ``02_revision_a_freeze.rst`` and ``03_revision_b.rst``.
+The last run rebuilt both revisions from a clean checkout in 128 minutes,
+and each sign-off run passed with ``record`` within 2% of
+``signoff.csv``. Its own checks passed: floorplan and scan targets,
+utilization, clocks, scan shift for each revision, then the four-state and
+pin-identity checks.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +70,14 @@ later runs are in ``02_revision_a_freeze.rst`` and ``03_revision_b.rst``.
      - 0
      - 0
      - 809,250 cells, 2,455,807 core
+   * - Both revisions, ``make signoff`` from a clean checkout (7c626b6)
+     - GDS, sign-off and own checks, SIGNOFF PASS for each
+     - +0.917 and +1.009 (slow, func)
+     - 0
+     - +0.049 and +0.050 (fast)
+     - 0
+     - 0
+     - same layouts as the recorded runs
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
