@@ -26,7 +26,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
-    signoff-variant ci clean
+    signoff-variant release ci clean
 
 all: place
 
@@ -161,14 +161,22 @@ pin-identity-fails:
 	grep -q "FAIL port dsc_valid moves" $(BUILD)/reports/pin_moved.log
 	@echo "pin-identity-fails: the moved pin was rejected"
 
-# Hand-off views of both revisions, from their routed databases
+# Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-VIEWS = $(HANDOFF)/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)
-VIEW_FILES = $(foreach corner,slow typ fast,$(VIEWS)/moresca_trk_$(corner).lib) \
-    $(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt .gds .def .spef _func.sdc _shift.sdc)
-SLOW_SESSION_FILES = $(addprefix $(VIEWS)/moresca_trk,_slow.lib .lef .v _pins.txt)
-VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC) flow/handoff.tcl
-VIEW_SESSION = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CURDIR)/$(FUNC_SDC)
+REVISION = moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)
+VIEWS = $(HANDOFF)/$(REVISION)
+SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typ = typ_1p20V_25C
+CORNER_NAME_fast = fast_1p32V_m40C
+SOURCE_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+VIEW_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(mode)_$(corner).sdc \
+        $(VIEWS)/moresca_trk_$(mode)_$(corner).lib)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(corner).spef) \
+    $(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt .gds .def .odb) $(VIEWS)/slack_check.txt
+SLOW_SESSION_FILES = $(addprefix $(VIEWS)/moresca_trk,_func_slow.lib .lef .v _pins.txt)
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=base
@@ -178,32 +186,72 @@ handoff:
 	@echo "handoff: views of both revisions written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
+	cat $(VIEWS)/slack_check.txt
 
-# The routed results are taken as they are and never rebuilt here
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
+# The routed results and the sign-off extraction are taken as they are and never rebuilt here
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
 	@echo "handoff: $@ is missing, run make final VARIANT=$(VARIANT) first"; exit 1
+$(SIGNOFF_OUT)/report.json $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(corner)).spef):
+	@echo "handoff: $@ is missing, run make signoff-variant VARIANT=$(VARIANT) first"; exit 1
 
-# One session a corner, the slow one also writing abstract, netlist and pin table
-$(SLOW_SESSION_FILES) &: $(VIEW_INPUTS)
+# Clock arrivals at the reference registers, one session a mode and corner
+define ARRIVALS_RULE
+$(VIEWS)/arrivals_$(1)_$(2).txt: $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
+    constraints/moresca_trk_$(1).sdc flow/port_arrivals.tcl
 	@mkdir -p $(VIEWS) $(HANDOFF)/logs
-	$(VIEW_SESSION) CORNER=slow LIB=$(VIEWS)/moresca_trk_slow.lib LEF=$(VIEWS)/moresca_trk.lef \
-	    NETLIST=$(VIEWS)/moresca_trk.v PINS=$(VIEWS)/moresca_trk_pins.txt \
-	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_slow.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_slow.log; rm -f $(SLOW_SESSION_FILES); exit 1; }
-	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_slow.log
-$(VIEWS)/moresca_trk_%.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEWS) $(HANDOFF)/logs
-	$(VIEW_SESSION) CORNER=$* LIB=$@ $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$*.log; rm -f $@; exit 1; }
-	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_$*.log
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
+	    SDC=$(CURDIR)/constraints/moresca_trk_$(1).sdc CORNER=$(2) OUT=$$@ \
+	    $(LAYOUT_TCL) flow/port_arrivals.tcl > $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep '^port_arrivals:' $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRIVALS_RULE,$(mode),$(corner)))))
 
-# Copy layout, parasitics and constraints
-$(addprefix $(VIEWS)/moresca_trk.,gds def spef): $(VIEWS)/moresca_trk.%: $(RESULTS)/6_final.%
+# Constraints that stand alone, every delay a number, one file a mode and corner
+define STANDALONE_RULE
+$(VIEWS)/moresca_trk_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
+	    "revision $(if $(filter shrink,$(VARIANT)),B,A)" $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call STANDALONE_RULE,$(mode),$(corner)))))
+
+# Timing models, one session a mode and corner; the slow functional one also
+# writes abstract, netlist and pin table
+define MODEL_RULE
+$(VIEWS)/moresca_trk_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt)) &: \
+    $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef $(VIEWS)/moresca_trk_$(1)_$(2).sdc flow/handoff.tcl
+	@mkdir -p $(VIEWS) $(HANDOFF)/logs
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
+	    SDC=$(CURDIR)/$(VIEWS)/moresca_trk_$(1)_$(2).sdc MODE=$(1) CORNER=$(2) LIB=$(VIEWS)/moresca_trk_$(1)_$(2).lib \
+	    $(if $(filter func_slow,$(1)_$(2)),LEF=$(VIEWS)/moresca_trk.lef NETLIST=$(VIEWS)/moresca_trk.v \
+	        PINS=$(VIEWS)/moresca_trk_pins.txt) \
+	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log; rm -f $(VIEWS)/moresca_trk_$(1)_$(2).lib; exit 1; }
+	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(mode),$(corner)))))
+
+# Slack with the stand-alone constraints against the sign-off run
+$(VIEWS)/slack_check.txt: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(mode)_$(corner).lib)) \
+    $(SIGNOFF_OUT)/report.json scripts/compare_slack.py
+	python3 scripts/compare_slack.py $(SIGNOFF_OUT)/report.json \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/logs/$(VARIANT)_$(mode)_$(corner).log)) \
+	    > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
+# Copy layout and the sign-off extraction of each corner
+$(addprefix $(VIEWS)/moresca_trk.,gds def): $(VIEWS)/moresca_trk.%: $(RESULTS)/6_final.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/moresca_trk_%.sdc: constraints/moresca_trk_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/moresca_trk_$(corner).spef: $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(corner)).spef ; @mkdir -p $(VIEWS) && cp $$< $$@))
+
+# Database for OpenROAD, which cannot read the layout tool's newer schema
+$(VIEWS)/moresca_trk.odb: $(VIEWS)/moresca_trk.def flow/write_odb.tcl
+	@mkdir -p $(HANDOFF)/logs
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" DEF=$< OUT=$@ \
+	    openroad -no_splash -exit flow/write_odb.tcl > $(HANDOFF)/logs/$(VARIANT)_odb.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_odb.log; rm -f $@; exit 1; }
+	grep '^write_odb:' $(HANDOFF)/logs/$(VARIANT)_odb.log
 
 # Early sign-off on the placed design
 early:
@@ -225,6 +273,7 @@ bench:
 # make, then the checks that span both. Revision B's frozen table reads
 # revision A's layout, so revision A goes first.
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink).toml
 OWN_CHECKS = check-floorplan utilization clocks scan-shift
 signoff:
@@ -241,12 +290,17 @@ signoff:
 
 signoff-variant: final
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check ($(VARIANT))"; \
 	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
+
+# Release: both revisions with the release bars, the own checks and the hand-off
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
 
 ci:
 	bash .ci/run

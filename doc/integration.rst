@@ -250,9 +250,10 @@ Hand-off views
 ``make handoff`` writes the views of both revisions to
 ``build/handoff/moresca_trk/`` (revision A) and
 ``build/handoff/moresca_trk_shrink/`` (revision B). It reads the routed
-results of each revision as they are and never rebuilds them, so run
-``make final`` for ``VARIANT=base`` and ``VARIANT=shrink`` first. The
-views are build products and are not kept in the repository.
+results and the sign-off run of each revision as they are and never
+rebuilds them, so run ``make signoff`` first (or ``make final`` and the
+sign-off run for each ``VARIANT``). The views are build products and are
+not kept in the repository. ``make release`` runs both in one go.
 
 .. list-table::
    :header-rows: 1
@@ -260,35 +261,56 @@ views are build products and are not kept in the repository.
    * - View
      - File
      - Content
+     - Written by
    * - Layout
      - ``moresca_trk.gds``
      - full layout with the SRAMs merged
+     - the flow's last stage, copied
    * - Abstract
      - ``moresca_trk.lef``
      - outline, pins with their antenna figures, and an obstruction over
        the whole outline on Metal1 to TopMetal1
-   * - Timing
-     - ``moresca_trk_slow.lib``, ``moresca_trk_typ.lib``,
-       ``moresca_trk_fast.lib``
+     - the slow functional session
+   * - Timing, functional
+     - ``moresca_trk_func_slow.lib``, ``moresca_trk_func_typ.lib``,
+       ``moresca_trk_func_fast.lib``
      - functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V, -40 C), one corner each
+       and fast (1.32 V, -40 C)
+     - one session a corner
+   * - Timing, scan shift
+     - ``moresca_trk_shift_slow.lib``, ``moresca_trk_shift_typ.lib``,
+       ``moresca_trk_shift_fast.lib``
+     - shift mode at the same corners, with ``test_mode`` and ``scan_en``
+       high
+     - one session a corner
    * - Netlist
      - ``moresca_trk.v``
      - routed netlist with scan chains and clock tree, without fill cells
        and antenna diodes
+     - the slow functional session
    * - Parasitics
-     - ``moresca_trk.spef``
-     - the flow's extraction of the routed layout, for every corner
+     - ``moresca_trk_slow.spef``, ``moresca_trk_typ.spef``,
+       ``moresca_trk_fast.spef``
+     - the sign-off extraction of the routed layout at each corner
+     - the sign-off run, copied
    * - Constraints
-     - ``moresca_trk_func.sdc``, ``moresca_trk_shift.sdc``
-     - one for each mode
-   * - Routed database
-     - ``moresca_trk.def``
-     - placed and routed design
+     - ``moresca_trk_func_slow.sdc`` and the other five files, one for
+       each mode and corner
+     - plain SDC in which every port delay is a number
+     - ``scripts/standalone_sdc.py``
+   * - Routed design
+     - ``moresca_trk.def``, ``moresca_trk.odb``
+     - placed and routed design, as DEF and as an OpenROAD database
+     - the flow's last stage; the database is read from the DEF by
+       OpenROAD
    * - Pin placement
      - ``moresca_trk_pins.txt``
      - one line for each signal pin and each supply strap with name, edge,
        layer and rectangle in µm
+     - the slow functional session
+
+The views of release 1.0 were built by the release run, whose record
+(Release 1.0 run, in ``runs/``) names its commit.
 
 Each timing view is written in a session that loads only its own corner's
 libraries, because with several corners loaded the fast view would get the
@@ -296,16 +318,45 @@ slow clock-to-output. The SRAMs' fast libraries are characterized at
 -55 C. The setup and hold arcs include the block's 5% OCV derates. The
 delays and clock tree paths carry no derate, so your own derates apply to
 them as to any cell. The cell area in the timing views is the area of the
-die.
+die. The shift views let your scan test time the block at 25 MHz with the
+chains selected. Use the functional views for every other purpose.
 
-The kit's extraction rules hold a single model, so the flow extracts the
-routed layout once and the same SPEF serves every corner. The constraints
-are those of the design itself. They source the sign-off command's SDC
-helper, which sets each port budget against the block's mean clock arrival.
+The layout tool writes its database in a newer schema than OpenROAD reads,
+so the hand-off database is read by OpenROAD from the routed DEF and the
+kit's LEF files. It has the same instances, nets and wiring as the DEF.
+
+Constraints
+~~~~~~~~~~~
+
+The design's own constraints (``constraints/``) set each port budget
+against the clock arrival at a register near the middle of the block's
+spread, which a helper of the sign-off command finds on the routed layout.
+Your tools have neither the helper nor that arrival, so the hand-off
+constraints give each port delay as a number. Each input delay is its
+budget plus the reference register's late arrival (``-max``) or early
+arrival (``-min``), and each output delay is its budget less the early
+arrival (``-max``) or the late arrival (``-min``). The arrivals differ by
+about 0.8 ns between the slow and the fast corner and by a few ps between
+the revisions, so each revision has one file for each mode and corner.
+The head of each file names its reference registers and their arrivals.
+Each exception keeps the comment that gives its reason.
+
+Read each file with its corner's libraries and parasitics. The files set
+the clocks as propagated, because they time the routed clock tree. An
+output path in these files gets no credit for the clock path that it
+shares with the reference register, so it can read up to about 60 ps
+worse than in sign-off. The worst slack of each mode and corner is not on
+such a path.
+
+The hand-off checks this on every build. Each timing session reads the
+stand-alone file without the helper (it fails if the helper's commands
+exist), and ``build/handoff/moresca_trk*/slack_check.txt`` compares its
+worst setup and hold slack with the sign-off run's. The hand-off fails
+when a figure differs by more than 5 ps.
 
 ``make handoff`` also writes ``build/handoff/pin_identity.txt``, the result
 of the pin-identity check between the two revisions, and fails when that
-check fails. The log of each session, with its worst setup and hold slack,
-is in ``build/handoff/logs/``. The sign-off configurations are
-``signoff/moresca_trk.toml`` and ``signoff/moresca_trk_shrink.toml`` in the
-repository, and sign-off writes its report for each to ``build/signoff/``.
+check fails. The log of each session is in ``build/handoff/logs/``. The
+sign-off configurations are ``signoff/moresca_trk.toml`` and
+``signoff/moresca_trk_shrink.toml`` in the repository, and sign-off writes
+its report for each to ``build/signoff/``.

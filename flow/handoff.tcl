@@ -31,17 +31,21 @@ foreach sram $srams {
 read_db $::env(ODB)
 puts "handoff: $corner corner, [llength [get_cells *]] instances"
 
-# Time the routed design with the flow's extraction
+# Time the routed design with the stand-alone constraints
 # The constraints name their driving cell without a library, so each session
-# takes it from its own corner.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# takes it from its own corner. They must read without the sign-off helper.
+set mode $::env(MODE)
 read_spef $::env(SPEF)
-puts [format "handoff: %s setup worst %.3f ns, hold worst %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+read_sdc $::env(SDC)
+if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
+    error "handoff: $::env(SDC) loaded the sign-off helper"
+}
+set_propagated_clock [all_clocks]
+puts [format "handoff: %s %s setup worst %.6f ns, hold worst %.6f ns" $mode $corner \
+    [worst_slack -max] [worst_slack -min]]
 
 # Write the timing model
-write_timing_model -library_name moresca_trk_$corner -cell_name moresca_trk $::env(LIB)
+write_timing_model -library_name moresca_trk_${mode}_$corner -cell_name moresca_trk $::env(LIB)
 
 # Give the cell the area of its outline
 # The model sums the areas of the instances, fill included, where the chip

@@ -1,0 +1,16 @@
+# Routed database for OpenROAD
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# Check the design before writing it
+set block [ord::get_db_block]
+if {[llength [$block getInsts]] == 0 || [llength [$block getNets]] == 0} {
+    error "write_odb: $::env(DEF) has no instances or nets"
+}
+write_db $::env(OUT)
+puts "write_odb: wrote $::env(OUT), [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
