@@ -81,7 +81,7 @@
       "+test=held_symbols +case=sustained",
       "+test=backpressure +case=sustained +seed=3",
       "+test=resets +case=reset",
-      "+test=reset_sweep"
+      "+test=zero_prompt +case=zero_prompt"
     ]
   },
   "spec": "doc/interface.rst",

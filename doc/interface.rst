@@ -212,6 +212,12 @@ high only when lane k can take one more beat beyond those already in
 flight, so a sender may present beats for lane k in every cycle in which
 it sees the bit high.
 
+Ready bit k also rises once lane k has room. On the sample and symbol
+ports, when lane k has had room for one more header and one more data
+beat or word throughout the last 16 cycles, and no beat for lane k has
+transferred in them, ready bit k is high. The 16 cycles start at the end
+of a core reset at the earliest.
+
 Because ready leaves the block late in the cycle, a sender normally
 chooses its beat from the ready bits of the previous cycle. A beat whose
 ready bit is low in the cycle in which it is presented does not
@@ -508,6 +514,24 @@ The frequency loop is driven by the phase difference between sub-blocks,
 and the frequency steers the delay through κ, which models the code
 Doppler.
 
+**Known limitation in release 1.0.** A sub-block whose prompt is zero in
+both components (Pr\ :sub:`I` = Pr\ :sub:`Q` = 0) takes the y ≥ 0
+branch at every CORDIC step, so φ\ :sub:`n` = 18,177, the sum of the
+angle steps, and m = 0. Its record then carries
+f\ :sub:`n+1` = f\ :sub:`n` + ((2 (18,177 - φ\ :sub:`n-1`)) >>> k\ :sub:`f`)
+and ψ\ :sub:`n` = (Θ\ :sub:`n` >>> 8) + 18,177, neither of which follows
+the signal. The next sub-block has Δφ = φ\ :sub:`n+1` - 18,177, so
+f\ :sub:`n+2` takes the jump back up to the truncation of the two
+shifts. The jump still reaches Θ\ :sub:`n+2` = Θ\ :sub:`n+1` + 128
+f\ :sub:`n+1` and the delay steering g of sub-block n+1, and the loops
+pull both back over the following sub-blocks. Over consecutive
+zero-prompt sub-blocks f holds after the first. When the zero prompt is
+sub-block 0, Δφ is 0 there, and sub-block 1 steps f by
+(2 (φ\ :sub:`1` - 18,177)) >>> k\ :sub:`f` with nothing to take it
+back. A prompt is zero on a sub-block whose samples all read as zero,
+for example outside the window, or on a weak sub-block whose sums
+truncate to zero.
+
 Records
 ~~~~~~~
 
@@ -551,7 +575,13 @@ beat has ``est_last`` high.
 A record beat is held on ``est_data`` with ``est_valid`` high until
 ``est_ready`` is high. Records of one lane leave in sub-block order. The
 order between records of different lanes is free, including records
-completed in the same cycle. The record queue holds 128 records.
+completed in the same cycle.
+
+The record queue holds 129 records, 128 in its SRAM and one in its output
+registers. A record counts until its second beat has been taken. With the
+two records that each lane buffers, a lane that tracks alone completes
+131 sub-blocks while ``est_ready`` stays low, and then waits at the next
+sub-block boundary.
 
 Timing of a lane
 ~~~~~~~~~~~~~~~~
@@ -585,10 +615,12 @@ domain. Every other register is in the core domain and is reached
 through a handshake across the clock domains, which adds wait states.
 With both clocks at their nominal rates an access ends within 16
 ``pclk`` cycles of its setup phase. An address that is not listed ends
-at once with ``pslverr``. Writes to read-only registers are ignored and
-end without error. ``pstrb`` selects the bytes that a write changes.
-Counters are 16 bits unless stated, wrap, and are cleared only by a core
-reset.
+at once with ``pslverr``. An access to a core-domain register that meets
+a core reset, or follows its end too closely, ends with ``pslverr`` and
+read data 0, as given under Resets. Writes to read-only registers are
+ignored and end without error. ``pstrb`` selects the bytes that a write
+changes. Counters are 16 bits unless stated, wrap, and are cleared only
+by a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +706,10 @@ Concurrent requests
    * - An APB access while the core is in reset
      - Ends with ``pslverr`` and read data 0, at once when the core has
        been in reset for 4 ``pclk`` cycles, else within 6.
+   * - An APB access just after the core reset ends
+     - Ends with ``pslverr`` and read data 0 when its setup phase ends at
+       one of the first four rising edges of ``pclk`` after ``rst_n``
+       rises, as given under Resets.
    * - A core reset during an APB access that is waiting for the core
      - The access ends with ``pslverr`` within 6 ``pclk`` cycles. A
        write lands with its old or new value, never another.
@@ -695,6 +731,32 @@ first beat never sends its second beat. After a core reset the sample
 and symbol sources must restart at a header, because data words are
 dropped until one arrives. The APB block keeps running and answers as
 listed above.
+
+The APB block sees the core reset through a synchronizer and two more
+``pclk`` flip-flops, so it serves the core-domain registers again only
+from the fifth rising edge of ``pclk`` after ``rst_n`` rises. Take as
+edge 1 the first rising edge of ``pclk`` that samples ``rst_n`` high. An
+access to a core-domain register whose setup phase ends at edge 1, 2, 3
+or 4 ends with ``pslverr`` and read data 0. When the core reset lasted
+two ``pclk`` cycles or more, such an access ends at once, without a wait
+state, and a write is ignored. After a shorter reset it ends within 6
+``pclk`` cycles, and a write lands with its old or new value, as for a
+core reset during an access. An access whose setup phase ends at edge 5
+or later is served normally. ``ID`` and unlisted addresses are answered
+as usual throughout. This holds when the APB block has been out of its
+own reset for two ``pclk`` cycles or more before ``rst_n`` rises.
+
+The window is counted in ``pclk`` edges alone. The core logic leaves its
+own reset two ``clk`` cycles after ``rst_n`` rises, within 16.3 ns at
+122.88 MHz, so it runs before edge 5 whatever the phase between ``clk``
+and ``pclk``. At 50 MHz edge 4 comes 60 to 80 ns after ``rst_n`` rises,
+depending on the phase of ``pclk``. For any phase, an access whose setup
+phase ends less than 60 ns after the rise therefore ends with
+``pslverr``, and one whose setup phase ends more than 80 ns after it is
+served. The 80 ns bound is an upper bound, reached when ``rst_n`` rises
+just after an edge of ``pclk``. When ``rst_n`` rises within the setup
+time of an edge, the synchronizer may take the next edge as edge 1,
+which adds one ``pclk`` cycle (20 ns).
 
 An APB reset (``presetn`` low) clears the APB block only. While it lasts
 ``pready`` and ``pslverr`` are low, so an access started then waits and

@@ -19,6 +19,8 @@ ROLL_OFF = 0.5
 PULSE_SPAN = 5
 CORDIC_GAIN = 1.6467602581
 SUBBLOCK_CYCLES = 160
+ZERO_PROMPT_SUBBLOCK = 66
+ZERO_PROMPT_JUMP = 2048
 
 
 @dataclass
@@ -515,6 +517,35 @@ def case_idle(rng, lanes):
     return Case("idle", streams, setup_writes(lanes, 0x342, coupling), built + holder)
 
 
+def case_zero_prompt(rng, lanes):
+    coupling = 700
+
+    # One packet long enough to fill the record queue and the lane's buffers with one
+    # record to spare, so that the same case checks the queue size
+    subblocks = model.RECORD_QUEUE + model.LANE_RECORDS + 1
+    spec = good_packet(rng, 0, 0x0E00, sf_code=0, symbols=16 * subblocks, delay=17.25, frequency=2600.0,
+                       delay_error=0.3, frequency_error=90.0, phase=0.4, phase_error=40)
+    built = build_packets([spec], coupling, rng)
+    packet = built[0]
+    streams = standard_streams(built, lanes)
+    accesses = setup_writes(lanes, 0x342, coupling)
+
+    # Fade the signal to zero over exactly the samples of one sub-block in mid-packet. Its
+    # neighbours read a few of them, so repeat until the faded span covers the sub-block.
+    faded = set()
+    while True:
+        records, _, _ = model.run_case(streams, accesses, lanes)
+        delay = model.unpack_record(*records[0][0][ZERO_PROMPT_SUBBLOCK - 1])["d"]
+        first = ((((2 * model.SUBBLOCK_CHIPS * ZERO_PROMPT_SUBBLOCK) << 12) + delay) >> 12) - 2
+        wanted = set(range(first, first + model.SUBBLOCK_SAMPLES))
+        if wanted <= faded:
+            break
+        faded |= wanted
+        for index in faded:
+            packet.window[1 + index // 4].data &= ~(0xFFFF << (16 * (index % 4)))
+    return Case("zero_prompt", streams, accesses, built)
+
+
 # Counts that the case descriptions promise for two lanes
 PROMISED_REGISTERS = {
     "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004},
@@ -523,12 +554,30 @@ PROMISED_REGISTERS = {
     "edges": {0x020: 0, 0x100: 4, 0x104: 0, 0x108: 0, 0x120: 6, 0x124: 0, 0x128: 0x0103_0000},
     "deadlock": {0x020: 0x0006_0000, 0x100: 4, 0x120: 5},
     "idle": {0x020: 0x0008_2000, 0x100: 4, 0x120: 2},
+    "zero_prompt": {0x100: 1, 0x120: 0},
 }
-PROMISED_RECORDS = {"sustained": [88, 88], "bursts": [88, 88]}
+PROMISED_RECORDS = {"sustained": [88, 88], "bursts": [88, 88], "zero_prompt": [132, 0]}
+PROMISED_ZERO_PROMPTS = {"zero_prompt": [(0, ZERO_PROMPT_SUBBLOCK)]}
 
 
-def broken_promises(name, registers, records_per_lane):
+def frequency_jumps(records, index):
+    """Steps of f into record index and into the record after it."""
+    frequency = [model.unpack_record(*record)["f"] for record in records[index - 1:index + 2]]
+    return frequency[1] - frequency[0], frequency[2] - frequency[1]
+
+
+def broken_promises(name, registers, records_per_lane, records=None, zero_prompts=None):
     problems = []
+    promised = PROMISED_ZERO_PROMPTS.get(name)
+    if promised is not None:
+        if zero_prompts != promised:
+            problems.append(f"zero prompts at {zero_prompts}, promised {promised}")
+        else:
+            for lane, index in promised:
+                jump, back = frequency_jumps(records[-1][lane], index)
+                if abs(jump) < ZERO_PROMPT_JUMP or jump * back >= 0 or abs(jump + back) > abs(jump) // 4:
+                    problems.append(f"lane {lane} record {index}: f steps by {jump} and then by {back}, "
+                                    f"promised a jump of {ZERO_PROMPT_JUMP} or more that the next record takes back")
     for address, value in PROMISED_REGISTERS.get(name, {}).items():
         if registers.get(address) != value:
             problems.append(f"register {address:#05x} reads {registers.get(address, 0):#010x}, promised {value:#010x}")
@@ -548,15 +597,17 @@ CASES = {
     "reset": case_reset,
     "deadlock": case_deadlock,
     "idle": case_idle,
+    "zero_prompt": case_zero_prompt,
 }
 
 
 # Writing
 
-def record_lines(records_per_lane):
+def record_lines(records_per_lane, zero_prompts_per_lane):
     # interleave the lanes to mimic arrival; only each lane's own order matters
-    queues = [[(b0, b1, lane) for b0, b1 in records] for lane, records in enumerate(records_per_lane)]
-    return [(b0 | (b1 << 64) | (lane << 128)) for b0, b1, lane in interleave(queues)]
+    queues = [[(b0, b1, lane, int(index in zero_prompts_per_lane[lane])) for index, (b0, b1) in enumerate(records)]
+              for lane, records in enumerate(records_per_lane)]
+    return [(b0 | (b1 << 64) | (lane << 128) | (zero << 131)) for b0, b1, lane, zero in interleave(queues)]
 
 
 def estimate_cycles(case, records, lanes):
@@ -586,7 +637,7 @@ def write_case(case, folder, lanes, check_orders=True):
     for phase, phase_records in enumerate(records):
         if phase:
             words.append(1 << 130)
-        words += record_lines(phase_records)
+        words += record_lines(phase_records, [lane.zero_prompts for lane in blocks[phase].lanes])
     model.write_hex(folder / "rec.hex", "rec", words)
 
     accesses = list(case.accesses)
@@ -603,6 +654,7 @@ def write_case(case, folder, lanes, check_orders=True):
         "differing": differing,
         "most_seeds": max(lane.most_seeds for block in blocks for lane in block.lanes),
         "clipped": sum(b.clipped for b in case.built),
+        "zero_prompts": [(lane, index) for lane, state in enumerate(blocks[-1].lanes) for index in state.zero_prompts],
     }
     return records, registers, summary
 
@@ -654,12 +706,15 @@ def main():
             notes.append("order-dependent under " + ",".join(summary["differing"]))
         if summary["clipped"]:
             notes.append(f"{summary['clipped']} clipped samples")
+        if summary["zero_prompts"]:
+            notes.append(f"{len(summary['zero_prompts'])} zero-prompt sub-blocks")
         print(f"{name:12s} {seconds:7.2f} {summary['records']:7d} {summary['smp']:6d} {summary['dsc']:5d} "
               f"{summary['sym']:5d} {summary['cycles']:7d}  {'; '.join(notes)}")
         if arguments.verbose:
             print("\n".join(tracking_report(case, records)))
         if arguments.lanes == 2:
-            for problem in broken_promises(name, registers, summary["records_per_lane"]):
+            for problem in broken_promises(name, registers, summary["records_per_lane"], records,
+                                           summary["zero_prompts"]):
                 print(f"  {name}: {problem}")
                 failures += 1
         if summary["cycles"] > 150000:

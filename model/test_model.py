@@ -274,6 +274,62 @@ def test_zero_window():
           amplitudes[:2] == [0xFFFF - 0x2000, 0xFFFF - 0x2000 - 0x1C00], str(amplitudes))
 
 
+def test_zero_prompt():
+    check("a zero prompt gives the angle 18,177, the sum of the CORDIC steps",
+          model.zero_prompt_angle(0x1234) == 18177 == sum(model.CORDIC_ANGLES) and model.cordic(0, 0)[0] == 18177)
+
+    # Samples outside the window read as zero, so every sub-block of an empty window has a zero prompt
+    seed = model.Seed(number=3, symbol_count=64, sf_code=0, code_seed=5, delay=0, phase=0x40, frequency=-300,
+                      amplitude=900)
+    empty = model.Window(number=3, declared_beats=0)
+    symbols = model.Run(number=3, count=64, symbols=[1] * 64, words=4)
+    zero_prompts = []
+    records = model.track_packet(seed, empty, symbols, 0, lambda n: model.Gains(2, 4, 3, 0), zero_prompts=zero_prompts)
+    fields = [model.unpack_record(*record) for record in records]
+    check("the model marks every sub-block of an empty window as a zero prompt", zero_prompts == [0, 1, 2, 3],
+          str(zero_prompts))
+    check("psi of a zero-prompt sub-block is (theta >>> 8) + 18,177",
+          fields[0]["psi"] == ((0x40 << 8) + 18177) & 0xFFFF, f"{fields[0]['psi']:#06x}")
+    check("f holds over zero-prompt sub-blocks that follow each other",
+          [field["f"] for field in fields] == [-300] * 4, str([field["f"] for field in fields]))
+
+    # Mid-packet zero prompt of the committed case: f jumps by twice the change of angle over 2^kf, then back
+    folder = gen_cases.CASES_DIR / "zero_prompt"
+    if not (folder / "rec.hex").exists():
+        check("case folder tests/cases/zero_prompt exists", False)
+        return
+    streams, expected, accesses = model.load_case(folder)
+    _, _, blocks = model.run_case(streams, accesses)
+    lane = blocks[0].lanes[0]
+    index = gen_cases.ZERO_PROMPT_SUBBLOCK
+    check("the zero_prompt case has exactly one zero prompt, in mid-packet",
+          lane.zero_prompts == [index] and 0 < index < len(lane.records) - 1, str(lane.zero_prompts))
+    jump, back = gen_cases.frequency_jumps(lane.records, index)
+    check("f jumps on the zero prompt and the next sub-block takes the jump back",
+          abs(jump) >= gen_cases.ZERO_PROMPT_JUMP and jump * back < 0 and abs(jump + back) <= abs(jump) // 4,
+          f"steps {jump} and {back}")
+
+    # Recompute the packet with a trace to read the angles around the zero prompt
+    lines = []
+    seed, window, run = lane.started[0]
+    model.track_packet(seed, window, run, 0, lambda n: model.Gains.from_registers(0x342, 700), lines.append)
+    angles = [int(line.split(" angle ")[1].split()[0]) for line in lines if " angle " in line]
+    steps = [((2 * model.wrap_signed(angles[n] - angles[n - 1], 16)) >> 4) for n in (index, index + 1)]
+    check("the angle is 18,177 and f steps by (2 delta phi) >>> kf into and out of the zero prompt",
+          angles[index] == 18177 and steps == [jump, back], f"angle {angles[index]}, steps {steps}")
+
+    # A wrong zero-prompt mark in rec.hex must be reported
+    with tempfile.TemporaryDirectory() as temporary:
+        copy = Path(temporary) / "zero_prompt"
+        shutil.copytree(folder, copy)
+        lines = (copy / "rec.hex").read_text().splitlines()
+        word = int(lines[1 + index], 16) ^ (1 << 131)
+        lines[1 + index] = f"{word:036x}"
+        (copy / "rec.hex").write_text("\n".join(lines) + "\n")
+        problems = model.check_case(copy)
+        check("check_case reports a rec.hex line whose zero-prompt mark is lost", len(problems) == 1, str(problems))
+
+
 # Comparison helpers must catch a wrong record
 
 def test_comparison():
@@ -310,7 +366,8 @@ def test_committed_cases():
 
 def main():
     for test in (test_tables, test_cordic, test_discriminator, test_code, test_record_fields, test_tracking,
-                 test_pairing, test_streams, test_zero_window, test_comparison, test_committed_cases):
+                 test_pairing, test_streams, test_zero_window, test_zero_prompt, test_comparison,
+                 test_committed_cases):
         print(f"-- {test.__name__[5:]}")
         try:
             test()

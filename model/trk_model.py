@@ -11,6 +11,11 @@ from pathlib import Path
 SUBBLOCK_CHIPS = 64
 SUBBLOCK_SAMPLES = 132
 REGION_SEEDS = 32
+
+# Record storage in records. The model has no timing, so only the case generator uses these.
+RECORD_QUEUE = 129
+LANE_RECORDS = 2
+
 MAX_SYMBOLS = 4096
 DELTA_D_LIMIT = 131071
 RESET_LOOP_GAIN = 0x342
@@ -94,6 +99,16 @@ def cordic(prompt_i, prompt_q):
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - alpha
     return z & 0xFFFF, x >> 3
+
+
+# Release 1.0 takes a zero prompt through the CORDIC like any other. With y = 0 every
+# step takes the y >= 0 branch, so the angle is the sum of the steps, 18,177.
+ZERO_PROMPT_ANGLE = sum(CORDIC_ANGLES)
+
+
+def zero_prompt_angle(previous_angle):
+    """Angle that the loops use for a sub-block whose prompt is zero in both components."""
+    return ZERO_PROMPT_ANGLE
 
 
 def delay_error(early, late):
@@ -249,8 +264,9 @@ def unpack_record(beat0, beat1):
     }
 
 
-def track_packet(seed, window, run, lane, gains_at, trace=None):
-    """Return the records of one packet. gains_at(n) gives the Gains latched at sub-block n."""
+def track_packet(seed, window, run, lane, gains_at, trace=None, zero_prompts=None):
+    """Return the records of one packet. gains_at(n) gives the Gains latched at sub-block n.
+    The index n of every sub-block with a zero prompt is appended to zero_prompts."""
     count = subblock_count(seed, run)
     spreading = seed.spreading_factor
     delay = wrap_signed(seed.delay, 32)
@@ -312,6 +328,10 @@ def track_packet(seed, window, run, lane, gains_at, trace=None):
         # Discriminate
         early_power, late_power, epsilon = delay_error(early, late)
         angle, magnitude = cordic(*prompt)
+        if prompt == (0, 0):
+            angle = zero_prompt_angle(previous_angle)
+            if zero_prompts is not None:
+                zero_prompts.append(n)
 
         # Update the loops
         delta_phi = 0 if previous_angle is None else wrap_signed(angle - previous_angle, 16)
@@ -388,6 +408,7 @@ class LaneState:
     stray_words: int = 0
     most_seeds: int = 0
     started: list = field(default_factory=list)
+    zero_prompts: list = field(default_factory=list)
 
 
 class Block:
@@ -530,8 +551,10 @@ class Block:
             for seed, window, run in lane.started:
                 base = len(lane.records)
                 tracer = trace if index == trace_lane and seed.number == trace_packet else None
+                zero_prompts = []
                 lane.records.extend(track_packet(
-                    seed, window, run, index, lambda n: self.gains_for(index, base + n), tracer))
+                    seed, window, run, index, lambda n: self.gains_for(index, base + n), tracer, zero_prompts))
+                lane.zero_prompts.extend(base + n for n in zero_prompts)
 
     def registers(self):
         values = {
@@ -680,6 +703,24 @@ def decode_records(words):
     raise ModelError("rec.hex has no end line")
 
 
+def decode_zero_prompts(words):
+    """Per phase, the (lane, record index within the lane) of every record marked as a zero prompt."""
+    phases = [[]]
+    counts = [0] * 4
+    for word in words:
+        if (word >> 143) & 1:
+            return phases
+        if (word >> 130) & 1:
+            phases.append([])
+            counts = [0] * 4
+            continue
+        lane = (word >> 128) & 3
+        if (word >> 131) & 1:
+            phases[-1].append((lane, counts[lane]))
+        counts[lane] += 1
+    raise ModelError("rec.hex has no end line")
+
+
 def decode_accesses(words):
     accesses = []
     for word in words:
@@ -717,12 +758,19 @@ def flatten(records_per_lane):
 
 def check_case(folder, lanes=2, trace_lane=None, trace_packet=None):
     streams, expected, accesses = load_case(folder)
-    records, registers, _ = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet)
+    records, registers, blocks = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet)
     problems = []
     if len(expected) != len(records):
         problems.append(f"rec.hex has {len(expected)} phases, the streams {len(records)}")
     for phase, (want, got) in enumerate(zip(expected, records)):
         problems += [f"phase {phase}: {p}" for p in compare_records(want, flatten(got), lanes)]
+
+    # Zero-prompt marks
+    marked = decode_zero_prompts(read_hex(Path(folder) / "rec.hex"))
+    for phase, (want, block) in enumerate(zip(marked, blocks)):
+        got = sorted((lane, index) for lane, state in enumerate(block.lanes) for index in state.zero_prompts)
+        if sorted(want) != got:
+            problems.append(f"phase {phase}: rec.hex marks zero prompts at {sorted(want)}, the model has {got}")
     for access in accesses:
         if access.after and not access.write:
             value = registers.get(access.address)
