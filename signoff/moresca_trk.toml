@@ -1,6 +1,7 @@
 # Moresca-TRK sign-off, first revision
 
 include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_power.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/moresca_trk.v"

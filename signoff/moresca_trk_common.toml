@@ -1,6 +1,5 @@
 # Moresca-TRK sign-off settings that both revisions share
 
-design = "design.json"
 patience = 3
 
 [[mode]]

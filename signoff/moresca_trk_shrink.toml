@@ -1,6 +1,7 @@
 # Moresca-TRK sign-off, second revision
 
 include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_shrink_power.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/moresca_trk.v"
