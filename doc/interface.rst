@@ -532,6 +532,23 @@ back. A prompt is zero on a sub-block whose samples all read as zero,
 for example outside the window, or on a weak sub-block whose sums
 truncate to zero.
 
+Zero prompt (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, a sub-block n whose prompt is zero in both components
+(Pr\ :sub:`I` = Pr\ :sub:`Q` = 0) takes the previous sub-block's angle,
+φ\ :sub:`n` = φ\ :sub:`n-1`, in place of the CORDIC result. On the first
+sub-block of a packet it takes φ\ :sub:`0` = 0. Δφ is then 0, so
+f\ :sub:`n+1` = f\ :sub:`n`, and ψ\ :sub:`n` = (Θ\ :sub:`n` >>> 8) +
+φ\ :sub:`n` carries the held angle. The magnitude is
+still m = 0, so the amplitude update is the same as in release 1.0.
+Consecutive zero-prompt sub-blocks all hold the same angle and f, and the
+next sub-block with a prompt steps f by the usual
+(2 Δφ) >>> k\ :sub:`f` from the held angle. When the zero prompt is
+sub-block 0, sub-block 1 therefore steps f by
+(2 φ\ :sub:`1`) >>> k\ :sub:`f`. Release 1.0 keeps the limitation
+described above.
+
 Records
 ~~~~~~~
 

@@ -21,6 +21,7 @@ CORDIC_GAIN = 1.6467602581
 SUBBLOCK_CYCLES = 160
 ZERO_PROMPT_SUBBLOCK = 66
 ZERO_PROMPT_JUMP = 2048
+HELD_STEP = 512
 
 
 @dataclass
@@ -532,6 +533,8 @@ def case_zero_prompt(rng, lanes):
 
     # Fade the signal to zero over exactly the samples of one sub-block in mid-packet. Its
     # neighbours read a few of them, so repeat until the faded span covers the sub-block.
+    # Only records before the zero prompt place the fade, so both zero-prompt rules give
+    # the same stimulus.
     faded = set()
     while True:
         records, _, _ = model.run_case(streams, accesses, lanes)
@@ -566,7 +569,7 @@ def frequency_jumps(records, index):
     return frequency[1] - frequency[0], frequency[2] - frequency[1]
 
 
-def broken_promises(name, registers, records_per_lane, records=None, zero_prompts=None):
+def broken_promises(name, registers, records_per_lane, records=None, zero_prompts=None, zero_prompt_hold=False):
     problems = []
     promised = PROMISED_ZERO_PROMPTS.get(name)
     if promised is not None:
@@ -575,7 +578,11 @@ def broken_promises(name, registers, records_per_lane, records=None, zero_prompt
         else:
             for lane, index in promised:
                 jump, back = frequency_jumps(records[-1][lane], index)
-                if abs(jump) < ZERO_PROMPT_JUMP or jump * back >= 0 or abs(jump + back) > abs(jump) // 4:
+                if zero_prompt_hold:
+                    if jump != 0 or abs(back) >= HELD_STEP:
+                        problems.append(f"lane {lane} record {index}: f steps by {jump} and then by {back}, "
+                                        f"promised a hold and then a step below {HELD_STEP}")
+                elif abs(jump) < ZERO_PROMPT_JUMP or jump * back >= 0 or abs(jump + back) > abs(jump) // 4:
                     problems.append(f"lane {lane} record {index}: f steps by {jump} and then by {back}, "
                                     f"promised a jump of {ZERO_PROMPT_JUMP} or more that the next record takes back")
     for address, value in PROMISED_REGISTERS.get(name, {}).items():
@@ -620,14 +627,15 @@ def estimate_cycles(case, records, lanes):
     return max(max(per_lane), transfer) + 400
 
 
-def write_case(case, folder, lanes, check_orders=True):
+def write_case(case, folder, lanes, check_orders=True, zero_prompt_hold=False):
     folder.mkdir(parents=True, exist_ok=True)
-    records, registers, blocks = model.run_case(case.streams, case.accesses, lanes)
+    records, registers, blocks = model.run_case(case.streams, case.accesses, lanes, zero_prompt_hold=zero_prompt_hold)
 
     differing = []
     if check_orders:
         for order in ("dsc_first", "dsc_last", "smp_last", "sym_last"):
-            other_records, other_registers, _ = model.run_case(case.streams, case.accesses, lanes, order=order)
+            other_records, other_registers, _ = model.run_case(case.streams, case.accesses, lanes, order=order,
+                                                               zero_prompt_hold=zero_prompt_hold)
             if other_records != records or other_registers != registers:
                 differing.append(order)
 
@@ -690,6 +698,8 @@ def main():
     parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4), help="NUM_LANES of the bench (default 2)")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--verbose", action="store_true", help="print the tracking errors of every packet")
+    parser.add_argument("--zero-prompt-hold", action="store_true",
+                        help="expect release 1.1's zero-prompt rule in rec.hex (default: release 1.0's)")
     arguments = parser.parse_args()
     names = arguments.names or list(CASES)
 
@@ -699,7 +709,8 @@ def main():
         started = time.perf_counter()
         rng = np.random.default_rng([0x4D54, list(CASES).index(name)])
         case = CASES[name](rng, arguments.lanes)
-        records, registers, summary = write_case(case, arguments.out / name, arguments.lanes)
+        records, registers, summary = write_case(case, arguments.out / name, arguments.lanes,
+                                                 zero_prompt_hold=arguments.zero_prompt_hold)
         seconds = time.perf_counter() - started
         notes = []
         if summary["differing"]:
@@ -714,7 +725,7 @@ def main():
             print("\n".join(tracking_report(case, records)))
         if arguments.lanes == 2:
             for problem in broken_promises(name, registers, summary["records_per_lane"], records,
-                                           summary["zero_prompts"]):
+                                           summary["zero_prompts"], arguments.zero_prompt_hold):
                 print(f"  {name}: {problem}")
                 failures += 1
         if summary["cycles"] > 150000:

@@ -275,7 +275,7 @@ def test_zero_window():
 
 
 def test_zero_prompt():
-    check("a zero prompt gives the angle 18,177, the sum of the CORDIC steps",
+    check("release 1.0 gives a zero prompt the angle 18,177, the sum of the CORDIC steps",
           model.zero_prompt_angle(0x1234) == 18177 == sum(model.CORDIC_ANGLES) and model.cordic(0, 0)[0] == 18177)
 
     # Samples outside the window read as zero, so every sub-block of an empty window has a zero prompt
@@ -330,6 +330,71 @@ def test_zero_prompt():
         check("check_case reports a rec.hex line whose zero-prompt mark is lost", len(problems) == 1, str(problems))
 
 
+def test_zero_prompt_hold():
+    check("release 1.1 gives a zero prompt the previous angle, and 0 on the first sub-block",
+          model.zero_prompt_angle(0x1234, hold=True) == 0x1234 and model.zero_prompt_angle(None, hold=True) == 0)
+
+    # Every sub-block of an empty window, from the first on
+    seed = model.Seed(number=3, symbol_count=64, sf_code=0, code_seed=5, delay=0, phase=0x40, frequency=-300,
+                      amplitude=900)
+    empty = model.Window(number=3, declared_beats=0)
+    symbols = model.Run(number=3, count=64, symbols=[1] * 64, words=4)
+    gains = lambda n: model.Gains(2, 4, 3, 0)
+    held = [model.unpack_record(*r) for r in model.track_packet(seed, empty, symbols, 0, gains, zero_prompt_hold=True)]
+    release = [model.unpack_record(*r) for r in model.track_packet(seed, empty, symbols, 0, gains)]
+    check("with the hold, psi of a packet's first zero-prompt sub-block is (theta >>> 8) + 0",
+          held[0]["psi"] == 0x40 << 8, f"{held[0]['psi']:#06x}")
+    check("with the hold, f holds over zero-prompt sub-blocks from the first on",
+          [field["f"] for field in held] == [-300] * 4, str([field["f"] for field in held]))
+    check("with the hold, the amplitude decays as in release 1.0",
+          [field["a"] for field in held] == [field["a"] for field in release], str([field["a"] for field in held]))
+
+    # Mid-packet zero prompt of the committed case
+    folder = gen_cases.CASES_DIR / "zero_prompt"
+    if not (folder / "rec.hex").exists():
+        check("case folder tests/cases/zero_prompt exists", False)
+        return
+    streams, _, accesses = model.load_case(folder)
+    release_records, _, _ = model.run_case(streams, accesses)
+    records, _, blocks = model.run_case(streams, accesses, zero_prompt_hold=True)
+    lane = blocks[0].lanes[0]
+    index = gen_cases.ZERO_PROMPT_SUBBLOCK
+    check("with the hold, the zero_prompt case keeps its one zero prompt", lane.zero_prompts == [index],
+          str(lane.zero_prompts))
+    check("with the hold, the records before the zero prompt are release 1.0's",
+          records[0][0][:index] == release_records[0][0][:index])
+    jump, back = gen_cases.frequency_jumps(lane.records, index)
+    check("with the hold, f holds on the zero prompt and the next sub-block does not jump",
+          jump == 0 and abs(back) < gen_cases.HELD_STEP, f"steps {jump} and {back}")
+    check("with the hold, the zero prompt's amplitude is release 1.0's",
+          model.unpack_record(*records[0][0][index])["a"] == model.unpack_record(*release_records[0][0][index])["a"])
+
+    # Read the angles, Θ and ψ around the zero prompt from a trace
+    lines = []
+    seed, window, run = lane.started[0]
+    model.track_packet(seed, window, run, 0, lambda n: model.Gains.from_registers(0x342, 700), lines.append,
+                       zero_prompt_hold=True)
+    angles = [int(line.split(" angle ")[1].split()[0]) for line in lines if " angle " in line]
+    thetas = [int(line.split(" theta ")[1].split()[0]) for line in lines if " theta " in line and " psi " in line]
+    psi = model.unpack_record(*records[0][0][index])["psi"]
+    check("with the hold, the zero prompt keeps the previous angle, so delta phi is 0 and psi uses it",
+          angles[index] == angles[index - 1] and psi == ((thetas[index - 1] >> 8) + angles[index - 1]) & 0xFFFF,
+          f"angles {angles[index - 1]} {angles[index]}, psi {psi}")
+
+    # Records written with the hold match the model only with the hold
+    rng = np.random.default_rng([0x4D54, list(gen_cases.CASES).index("zero_prompt")])
+    with tempfile.TemporaryDirectory() as temporary:
+        copy = Path(temporary) / "zero_prompt"
+        gen_cases.write_case(gen_cases.case_zero_prompt(rng, 2), copy, 2, check_orders=False, zero_prompt_hold=True)
+        same = all((copy / name).read_bytes() == (folder / name).read_bytes()
+                   for name in ("smp.hex", "dsc.hex", "sym.hex", "apb.hex"))
+        check("the hold leaves the zero_prompt stimulus and register reads as they are", same)
+        check("a case written with the hold matches the model with the hold",
+              model.check_case(copy, zero_prompt_hold=True) == [])
+        problems = model.check_case(copy)
+        check("release 1.0's model reports the held records", len(problems) > 0, str(problems[:1]))
+
+
 # Comparison helpers must catch a wrong record
 
 def test_comparison():
@@ -366,7 +431,7 @@ def test_committed_cases():
 
 def main():
     for test in (test_tables, test_cordic, test_discriminator, test_code, test_record_fields, test_tracking,
-                 test_pairing, test_streams, test_zero_window, test_zero_prompt, test_comparison,
+                 test_pairing, test_streams, test_zero_window, test_zero_prompt, test_zero_prompt_hold, test_comparison,
                  test_committed_cases):
         print(f"-- {test.__name__[5:]}")
         try:

@@ -106,9 +106,12 @@ def cordic(prompt_i, prompt_q):
 ZERO_PROMPT_ANGLE = sum(CORDIC_ANGLES)
 
 
-def zero_prompt_angle(previous_angle):
-    """Angle that the loops use for a sub-block whose prompt is zero in both components."""
-    return ZERO_PROMPT_ANGLE
+def zero_prompt_angle(previous_angle, hold=False):
+    """Angle that the loops use for a sub-block whose prompt is zero in both components.
+    With hold, release 1.1's rule: the previous sub-block's angle, or 0 on a packet's first."""
+    if not hold:
+        return ZERO_PROMPT_ANGLE
+    return 0 if previous_angle is None else previous_angle
 
 
 def delay_error(early, late):
@@ -264,9 +267,10 @@ def unpack_record(beat0, beat1):
     }
 
 
-def track_packet(seed, window, run, lane, gains_at, trace=None, zero_prompts=None):
+def track_packet(seed, window, run, lane, gains_at, trace=None, zero_prompts=None, zero_prompt_hold=False):
     """Return the records of one packet. gains_at(n) gives the Gains latched at sub-block n.
-    The index n of every sub-block with a zero prompt is appended to zero_prompts."""
+    The index n of every sub-block with a zero prompt is appended to zero_prompts.
+    zero_prompt_hold selects release 1.1's zero-prompt rule instead of release 1.0's."""
     count = subblock_count(seed, run)
     spreading = seed.spreading_factor
     delay = wrap_signed(seed.delay, 32)
@@ -329,7 +333,7 @@ def track_packet(seed, window, run, lane, gains_at, trace=None, zero_prompts=Non
         early_power, late_power, epsilon = delay_error(early, late)
         angle, magnitude = cordic(*prompt)
         if prompt == (0, 0):
-            angle = zero_prompt_angle(previous_angle)
+            angle = zero_prompt_angle(previous_angle, zero_prompt_hold)
             if zero_prompts is not None:
                 zero_prompts.append(n)
 
@@ -412,7 +416,8 @@ class LaneState:
 
 
 class Block:
-    def __init__(self, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), trace=None):
+    def __init__(self, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), trace=None,
+                 zero_prompt_hold=False):
         self.lane_count = lanes
         self.lanes = [LaneState() for _ in range(lanes)]
         self.loop_gain = loop_gain & 0xFFF
@@ -422,6 +427,7 @@ class Block:
         # changes: (lane, first record, address, value) from triggered writes
         self.changes = sorted(changes, key=lambda change: change[1])
         self.trace = trace
+        self.zero_prompt_hold = zero_prompt_hold
 
     # Gains seen by a lane at its record index
     def gains_for(self, lane, record_index):
@@ -553,7 +559,8 @@ class Block:
                 tracer = trace if index == trace_lane and seed.number == trace_packet else None
                 zero_prompts = []
                 lane.records.extend(track_packet(
-                    seed, window, run, index, lambda n: self.gains_for(index, base + n), tracer, zero_prompts))
+                    seed, window, run, index, lambda n: self.gains_for(index, base + n), tracer, zero_prompts,
+                    self.zero_prompt_hold))
                 lane.zero_prompts.extend(base + n for n in zero_prompts)
 
     def registers(self):
@@ -581,9 +588,9 @@ def nominal_times(lines):
 
 
 def run_phase(streams, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), order="nominal",
-              trace_lane=None, trace_packet=None, trace=print):
+              trace_lane=None, trace_packet=None, trace=print, zero_prompt_hold=False):
     """streams maps 'smp', 'dsc', 'sym' to lists of Line. Returns the Block after tracking."""
-    block = Block(lanes, loop_gain, coupling, changes)
+    block = Block(lanes, loop_gain, coupling, changes, zero_prompt_hold=zero_prompt_hold)
     events = []
     rank = {"dsc_first": {"dsc": 0, "smp": 1, "sym": 1},
             "dsc_last": {"dsc": 1, "smp": 0, "sym": 0},
@@ -611,7 +618,8 @@ def split_phases(lines):
     return phases
 
 
-def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace_packet=None, trace=print):
+def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace_packet=None, trace=print,
+             zero_prompt_hold=False):
     """Return (records per phase per lane, expected register values after the case, blocks)."""
     split = {port: split_phases(streams.get(port, [])) for port in PORTS}
     phase_count = max(len(phases) for phases in split.values())
@@ -633,7 +641,8 @@ def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace
             loop_gain, coupling = RESET_LOOP_GAIN, 0
         blocks.append(run_phase(phase_streams, lanes, loop_gain, coupling,
                                 changes if phase == phase_count - 1 else (), order,
-                                trace_lane if phase == phase_count - 1 else None, trace_packet, trace))
+                                trace_lane if phase == phase_count - 1 else None, trace_packet, trace,
+                                zero_prompt_hold))
     records = [[lane.records for lane in block.lanes] for block in blocks]
     return records, blocks[-1].registers(), blocks
 
@@ -756,9 +765,10 @@ def flatten(records_per_lane):
     return [(b0, b1, lane) for lane, records in enumerate(records_per_lane) for b0, b1 in records]
 
 
-def check_case(folder, lanes=2, trace_lane=None, trace_packet=None):
+def check_case(folder, lanes=2, trace_lane=None, trace_packet=None, zero_prompt_hold=False):
     streams, expected, accesses = load_case(folder)
-    records, registers, blocks = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet)
+    records, registers, blocks = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet,
+                                          zero_prompt_hold=zero_prompt_hold)
     problems = []
     if len(expected) != len(records):
         problems.append(f"rec.hex has {len(expected)} phases, the streams {len(records)}")
@@ -790,6 +800,8 @@ def main():
     check.add_argument("--lanes", type=int, default=2, help="NUM_LANES of the bench (default 2)")
     check.add_argument("--trace", nargs=2, metavar=("LANE", "PACKET"),
                        help="print every intermediate value of one packet (number in hex or decimal)")
+    check.add_argument("--zero-prompt-hold", action="store_true",
+                       help="apply release 1.1's zero-prompt rule (default: release 1.0's)")
     arguments = parser.parse_args()
 
     if arguments.command == "tables":
@@ -799,7 +811,7 @@ def main():
     trace_lane = trace_packet = None
     if arguments.trace:
         trace_lane, trace_packet = int(arguments.trace[0]), int(arguments.trace[1], 0)
-    problems = check_case(arguments.folder, arguments.lanes, trace_lane, trace_packet)
+    problems = check_case(arguments.folder, arguments.lanes, trace_lane, trace_packet, arguments.zero_prompt_hold)
     for problem in problems:
         print(problem)
     print(f"{arguments.folder}: {'MISMATCH' if problems else 'match'}")
