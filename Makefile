@@ -26,7 +26,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
-    signoff-variant release ci clean
+    signoff-variant release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean
 
 all: place
 
@@ -148,6 +148,9 @@ clocks-fails:
 # Kept pins of the two revisions, compared in the chip's frame
 BASE_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/base/6_final.def
 SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/shrink/6_final.def
+BASE_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/base_eco/6_final.def
+SHRINK_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/shrink_eco/6_final.def
+comma = ,
 pin-identity:
 	python3 scripts/pin_identity.py $(BASE_DEF) $(SHRINK_DEF)
 
@@ -163,7 +166,7 @@ pin-identity-fails:
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)
+REVISION = moresca_trk$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -183,7 +186,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=shrink
 	python3 scripts/pin_identity.py $(BASE_DEF) $(SHRINK_DEF) > $(HANDOFF)/pin_identity.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity.txt; exit $$status
-	@echo "handoff: views of both revisions written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views VARIANT=base_eco
+	$(MAKE) --no-print-directory handoff-views VARIANT=shrink_eco
+	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF) > $(HANDOFF)/pin_identity_eco.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_identity_eco.txt; exit $$status
+	@echo "handoff: views of both revisions, before and after the ECO, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -211,7 +218,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRI
 define STANDALONE_RULE
 $(VIEWS)/moresca_trk_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
-	    "revision $(if $(filter shrink,$(VARIANT)),B,A)" $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
+	    "revision $(if $(filter shrink%,$(VARIANT)),B,A)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)" \
+	    $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call STANDALONE_RULE,$(mode),$(corner)))))
 
@@ -270,11 +278,12 @@ bench:
 	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
 
 # Full sign-off of both revisions, each with the checks that sign-off does not
-# make, then the checks that span both. Revision B's frozen table reads
-# revision A's layout, so revision A goes first.
+# make, then the checks that span both, then the same for both revisions after
+# the ECO. Revision B's frozen table reads revision A's layout, so revision A
+# goes first, and each ECO starts from its revision's routed database.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink).toml
+SIGNOFF_CONFIG = signoff/$(REVISION).toml
 OWN_CHECKS = check-floorplan utilization clocks scan-shift
 signoff:
 	@failed=""; \
@@ -285,8 +294,13 @@ signoff:
 	    echo "own check: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	for variant in base_eco shrink_eco; do \
+	    $(MAKE) --no-print-directory eco-signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	done; \
+	echo "own check: eco-pin-identity"; \
+	$(MAKE) --no-print-directory eco-pin-identity || failed="$$failed eco-pin-identity"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions' sign-off runs and the own checks finished"
+	echo "signoff: the sign-off runs and own checks of both revisions, before and after the ECO, finished"
 
 signoff-variant: final
 	@failed=""; \
@@ -296,6 +310,84 @@ signoff-variant: final
 	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
+
+# Release 1.1: the zero-prompt change, made as an ECO on both routed revisions
+# The patches apply to a copy of the sources, so release 1.0 still builds as it was.
+ECO_PATCHES = eco/zero_prompt_rtl.patch eco/zero_prompt_bench.patch
+ECO_REGISTERS = eco/zero_prompt_registers.txt
+ECO_DESIGN = eco/design.json
+ECO_SRC = $(BUILD)/eco/src
+ECO_RTL = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
+RELEASE_VARIANT = $(patsubst %_eco,%,$(VARIANT))
+RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)
+RELEASE_VIEWS = $(HANDOFF)/moresca_trk$(if $(filter shrink,$(RELEASE_VARIANT)),_shrink)
+ECO_REPORT = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(VARIANT)/6_eco.rpt
+ECO_FROZEN = signoff/$(REVISION)_frozen.toml
+
+eco-sources: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v tests/cases/*/*.hex)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(BUILD)/eco/synth/moresca_trk.v
+$(BUILD)/eco/synth/moresca_trk.v: $(ECO_SRC)/patched $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(BUILD)/eco/synth
+	$(SYNTHESIZE) $(BUILD)/eco/synth $(THREADS) $(FUNC_SDC) $(ECO_RTL) > $(BUILD)/eco/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/synth/synth.log; exit 1; }
+
+# Fan-in cones of the changed registers, the same edits for both revisions
+$(BUILD)/eco/edits.tcl: $(BUILD)/eco/synth/moresca_trk.v $(ECO_REGISTERS) scripts/eco_cones.py
+	python3 scripts/eco_cones.py $< $(SLOW_STDCELL_LIB) $(ECO_REGISTERS) $@
+
+# One revision's ECO on its routed release database: VARIANT=base_eco or shrink_eco
+eco-variant: $(BUILD)/eco/edits.tcl
+	@test "$(RELEASE_VARIANT)_eco" = "$(VARIANT)" || { echo "eco-variant: VARIANT must be base_eco or shrink_eco"; exit 1; }
+	@test -f $(RELEASE_RESULTS)/6_final.odb || { echo "eco-variant: run make final VARIANT=$(RELEASE_VARIANT) first"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/6_release.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(RESULTS)/6_release.sdc
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_EDITS=$(CURDIR)/$(BUILD)/eco/edits.tcl \
+	    > $(BUILD)/eco/$(VARIANT).log 2>&1 || { tail -30 $(BUILD)/eco/$(VARIANT).log; exit 1; }
+	grep '^eco:' $(BUILD)/eco/$(VARIANT).log
+	cp $(RESULTS)/6_release.sdc $(RESULTS)/6_1_fill.sdc
+	$(LAYOUT) do-6_report do-gds > $(BUILD)/eco/$(VARIANT)_final.log 2>&1 \
+	    || { tail -30 $(BUILD)/eco/$(VARIANT)_final.log; exit 1; }
+	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(if $(filter shrink%,$(VARIANT)),B,A)" \
+	    | diff - $(ECO_FROZEN) > $(BUILD)/eco/$(VARIANT)_frozen.diff \
+	    || { echo "eco-variant: the ECO removed other cells than $(ECO_FROZEN) lists"; head $(BUILD)/eco/$(VARIANT)_frozen.diff; exit 1; }
+
+# Write the list of removed cells again, after a deliberate change of the ECO
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(if $(filter shrink%,$(VARIANT)),B,A)" > $(ECO_FROZEN)
+
+eco:
+	$(MAKE) --no-print-directory eco-variant VARIANT=base_eco
+	$(MAKE) --no-print-directory eco-variant VARIANT=shrink_eco
+
+# Release 1.0's routed database as OpenROAD reads it, the start of the frozen comparison
+ifneq ($(filter %_eco,$(VARIANT)),)
+$(RELEASE_VIEWS)/moresca_trk.odb: $(RELEASE_RESULTS)/6_final.def flow/write_odb.tcl
+	$(MAKE) --no-print-directory $@ VARIANT=$(RELEASE_VARIANT)
+endif
+
+# Sign-off of one ECO'd revision, with the own checks that apply after an ECO
+ECO_CHECKS = clocks scan-shift
+eco-signoff-variant: eco-variant $(RELEASE_VIEWS)/moresca_trk.odb
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(ECO_CHECKS); do \
+	    echo "own check: $$check ($(VARIANT))"; \
+	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) \
+	        CHAINS=$(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)/scan_chains.rpt || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
+
+eco-pin-identity:
+	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF)
 
 # Release: both revisions with the release bars, the own checks and the hand-off
 release:
