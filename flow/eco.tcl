@@ -1,7 +1,9 @@
 # Functional ECO on a routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set_thread_count $::env(NUM_CORES)
+
+# Pin the thread count, so that the ECO repeats exactly
+set_thread_count 4
 set ::clock_tree_built 1
 load_design 6_release.odb 6_release.sdc
 set_propagated_clock [all_clocks]
