@@ -2,13 +2,14 @@ Runs
 ====
 
 Each run that decided something is listed here. The RTL is that of commit
-d6a0a05 throughout, and each row names the flow's commit. Records of the
-later runs are in ``02_revision_a_freeze.rst`` and ``03_revision_b.rst``.
-The last run rebuilt both revisions from a clean checkout in 128 minutes,
-and each sign-off run passed with ``record`` within 2% of
-``signoff.csv``. Its own checks passed: floorplan and scan targets,
-utilization, clocks, scan shift for each revision, then the four-state and
-pin-identity checks.
+d6a0a05 throughout, and each row names the flow's commit. The later runs
+have the records Revision A at RTL freeze and Revision B.
+The release run of release 1.0 rebuilt both revisions from a clean
+checkout in 53 minutes, and each sign-off run with the release bars passed
+with ``record`` within 2% of ``signoff.csv``, which it did not write. Its
+own checks passed: floorplan and scan targets, utilization, clocks, scan
+shift for each revision, then the four-state and pin-identity checks. Its
+record is Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +79,15 @@ pin-identity checks.
      - 0
      - 0
      - same layouts as the recorded runs
+   * - Release 1.0, ``make release`` from a clean checkout (7168b09)
+     - GDS, sign-off with the release bars, own checks and hand-off,
+       SIGNOFF PASS for each
+     - +0.917 and +1.009 (slow, func)
+     - 0
+     - +0.049 and +0.050 (fast)
+     - 0
+     - 0
+     - same layouts as the recorded runs
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
@@ -93,7 +103,7 @@ of 20 control mutants. The survivors are registers left out of reset.
 For the derotator's sample select and the coupling step count, reading
 the RTL shows that the stale value is never used, because the valid bits
 beside them are reset. The correlator's add strobe and the record
-queue's write strobe are analysed in ``02_revision_a_freeze.rst``.
+queue's write strobe are analysed in the record Revision A at RTL freeze.
 
 Commit 31866c4 says that its cases add resets in mid sub-block and
 catch 27 of 30 mutants. They add no such resets, and the measured figure
