@@ -309,8 +309,24 @@ not kept in the repository. ``make release`` runs both in one go.
        layer and rectangle in µm
      - the slow functional session
 
-The views of release 1.0 were built by the release run, whose record
-(Release 1.0 run, in ``runs/``) names its commit.
+The views of release 1.0 were built by its release run from commit
+7168b09 (run record Release 1.0).
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes how a lane treats a zero prompt, as the interface
+specification describes in section Zero prompt (release 1.1). The change
+was made as an ECO on the routed layout of each revision, which keeps the
+outline, the pins and their order, the placement of every other cell and
+the clock tree. Release 1.1 is therefore a drop-in replacement for release
+1.0 in either outline: the LEF views and pin tables are the same, and only
+the layout, netlist, parasitics, timing views and the numbers in the
+stand-alone constraints change. ``make handoff`` writes release 1.1's
+views to ``build/handoff/moresca_trk_eco/`` (revision A) and
+``build/handoff/moresca_trk_shrink_eco/`` (revision B), in the same form
+as release 1.0's, and checks the pin identity between them
+(``build/handoff/pin_identity_eco.txt``).
 
 Each timing view is written in a session that loads only its own corner's
 libraries, because with several corners loaded the fast view would get the

@@ -620,3 +620,18 @@ synth`` on the build of the flow at the sign-off run of revision A that
 ``runs/runs.rst`` records. After routing the same cells take 50.07% of the
 core, and each lane column holds 48.7% and 48.9% of the band between the
 strips.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the loop on a zero prompt (see the interface
+specification, section Zero prompt (release 1.1)). The RTL stays frozen,
+so the change is made as an ECO on each revision's routed layout of
+release 1.0. The RTL and testbench changes are patches in ``eco/`` that
+``make`` applies to a copy of the sources. Synthesis of the patched copy
+gives the new fan-in cones of the 40 changed registers (the CORDIC's
+``angle`` and ``step`` in both lanes), and the ECO stage replaces the old
+cones by these in each routed database. Every other cell keeps its place,
+and the clock tree, pins and outline stay as they are. The new cones sit
+in the rows that the old ones free, next to their lane's loop engine, and
+take about 0.3% more cells than release 1.0 (run record Release 1.1).
