@@ -290,11 +290,10 @@ foreach inst $locked {
 }
 
 # Route again every net of a new cell, and the leaves and swept inputs
+set ::eco_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $::release_cells [$inst getName]]} continue
-    if {[lsearch -exact $::eco_cells $inst] < 0} {
-        lappend ::eco_cells $inst
-    }
+    lappend ::eco_cells $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
