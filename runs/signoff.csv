@@ -18,6 +18,25 @@ moresca_trk,setup_slack_ns,0.91705
 moresca_trk,synth_cells,40548
 moresca_trk,timed_endpoints,48953
 moresca_trk,wire_length_um,2.63281e+06
+moresca_trk_eco,bench_chip_rate_multiple,26.14
+moresca_trk_eco,bench_lanes,2
+moresca_trk_eco,bench_subblock_cycles,156.68
+moresca_trk_eco,bench_turnaround_cycles,28
+moresca_trk_eco,cell_area_um2,813151
+moresca_trk_eco,core_area_um2,2.81209e+06
+moresca_trk_eco,core_aspect_ratio,4.02959
+moresca_trk_eco,die_area_um2,2.87115e+06
+moresca_trk_eco,excepted_endpoints,14574
+moresca_trk_eco,exceptions,15
+moresca_trk_eco,hold_slack_ns,0.049635
+moresca_trk_eco,lane_chip_rate_multiple,13.07
+moresca_trk_eco,max_delays_ns,8
+moresca_trk_eco,period_ns,8.138
+moresca_trk_eco,power_mw,55.7134
+moresca_trk_eco,setup_slack_ns,0.641317
+moresca_trk_eco,synth_cells,40638
+moresca_trk_eco,timed_endpoints,48953
+moresca_trk_eco,wire_length_um,2.64546e+06
 moresca_trk_shrink,bench_chip_rate_multiple,26.14
 moresca_trk_shrink,bench_lanes,2
 moresca_trk_shrink,bench_subblock_cycles,156.68
@@ -37,3 +56,22 @@ moresca_trk_shrink,setup_slack_ns,1.00926
 moresca_trk_shrink,synth_cells,40548
 moresca_trk_shrink,timed_endpoints,48953
 moresca_trk_shrink,wire_length_um,2.693e+06
+moresca_trk_shrink_eco,bench_chip_rate_multiple,26.14
+moresca_trk_shrink_eco,bench_lanes,2
+moresca_trk_shrink_eco,bench_subblock_cycles,156.68
+moresca_trk_shrink_eco,bench_turnaround_cycles,28
+moresca_trk_shrink_eco,cell_area_um2,810033
+moresca_trk_shrink_eco,core_area_um2,2.45581e+06
+moresca_trk_shrink_eco,core_aspect_ratio,4.6142
+moresca_trk_shrink_eco,die_area_um2,2.51385e+06
+moresca_trk_shrink_eco,excepted_endpoints,14574
+moresca_trk_shrink_eco,exceptions,15
+moresca_trk_shrink_eco,hold_slack_ns,0.050215
+moresca_trk_shrink_eco,lane_chip_rate_multiple,13.07
+moresca_trk_shrink_eco,max_delays_ns,8
+moresca_trk_shrink_eco,period_ns,8.138
+moresca_trk_shrink_eco,power_mw,56.6516
+moresca_trk_shrink_eco,setup_slack_ns,0.824192
+moresca_trk_shrink_eco,synth_cells,40638
+moresca_trk_shrink_eco,timed_endpoints,48953
+moresca_trk_shrink_eco,wire_length_um,2.711e+06
