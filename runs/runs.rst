@@ -2,14 +2,14 @@ Runs
 ====
 
 Each run that decided something is listed here. The RTL is that of commit
-d6a0a05 throughout, and each row names the flow's commit. The later runs
+d6a0a05 throughout (release 1.1 patches a copy of it), and each row names the flow's commit. The later runs
 have the records Revision A at RTL freeze and Revision B.
 The release run of release 1.0 rebuilt both revisions from a clean
 checkout in 53 minutes, and each sign-off run with the release bars passed
 with ``record`` within 2% of ``signoff.csv``, which it did not write. Its
 own checks passed: floorplan and scan targets, utilization, clocks, scan
 shift for each revision, then the four-state and pin-identity checks. Its
-record is Release 1.0.
+record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,23 @@ record is Release 1.0.
      - 0
      - 0
      - same layouts as the recorded runs
+   * - Release 1.1, zero-prompt ECO, recorded sign-off (bd663a2)
+     - ECO on both routed revisions, SIGNOFF PASS for each
+     - +0.641 and +0.824 (slow, func)
+     - 0
+     - +0.050 and +0.050 (fast)
+     - 0
+     - 0
+     - 458 and 461 cells added, 379 and 373 removed
+   * - Release 1.1, ECO sign-off with the release bars from a clean
+       checkout (d859bbc)
+     - ECO, sign-off, own checks and hand-off, SIGNOFF PASS for each
+     - +0.641 and +0.824 (slow, func)
+     - 0
+     - +0.050 and +0.050 (fast)
+     - 0
+     - 0
+     - same layouts
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
