@@ -1,33 +1,8 @@
 # Hand-off views of one corner
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+source [file join [file dirname [info script]] corner_libraries.tcl]
 set corner $::env(CORNER)
-
-# Read the corner's libraries alone
-# A session with several corners gives every view the slow clock-to-output.
-switch $corner {
-    slow {
-        set cell_corner slow_1p08V_125C
-        set sram_corner slow_1p08V_125C
-    }
-    typ {
-        set cell_corner typ_1p20V_25C
-        set sram_corner typ_1p20V_25C
-    }
-    fast {
-        set cell_corner fast_1p32V_m40C
-        set sram_corner fast_1p32V_m55C
-    }
-    default {
-        error "handoff: unknown corner $corner, expected slow, typ or fast"
-    }
-}
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach sram $srams {
-    read_liberty $sram_lib/${sram}_$sram_corner.lib
-}
+read_corner_libraries $corner
 read_db $::env(ODB)
 puts "handoff: $corner corner, [llength [get_cells *]] instances"
 

@@ -2,22 +2,14 @@
 
 source [file join [file dirname [info script]] clock_plan.tcl]
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+source [file join [file dirname [info script]] corner_libraries.tcl]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : 0.0}]
 set lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : 0.5}]
 set port_spread [expr {[info exists ::env(PORT_SPREAD)] ? $::env(PORT_SPREAD) : 0.3}]
 
-# Read one corner, as sign-off does, so that no arrival mixes corners
-if {$corner eq "slow"} {
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach sram $srams { read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib }
-} else {
-    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach sram $srams { read_liberty $sram_lib/${sram}_fast_1p32V_m55C.lib }
-}
+# Read one corner, as sign-off does
+read_corner_libraries $corner
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
