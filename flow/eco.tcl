@@ -9,7 +9,6 @@ load_design 6_release.odb 6_release.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Note what the release holds
 set release_count [llength [$block getInsts]]
@@ -44,6 +43,8 @@ proc eco_name {name} {
     return [eco_escape eco_$name]
 }
 
+# Take a changed net's wires off at once. Repair below sees which nets still
+# have wires, and removing them only after it gave a different repair.
 proc eco_reroute {net} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -333,12 +334,12 @@ if {![design_is_routed]} {
 
 # Write the stage and its summary
 set summary [open $::env(REPORTS_DIR)/6_eco.rpt w]
-puts $summary "cells_in_release [expr {$release_count}]"
+puts $summary "cells_in_release $release_count"
 puts $summary "cells_added [llength $::eco_cells]"
 set ::eco_removed [lsort -unique $::eco_removed]
 puts $summary "cells_removed [llength $::eco_removed]"
 puts $summary "nets_routed [dict size $::eco_rerouted]"
-foreach name [lsort $::eco_removed] {
+foreach name $::eco_removed {
     puts $summary "removed $name"
 }
 close $summary
