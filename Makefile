@@ -167,6 +167,7 @@ pin-identity-fails:
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
 REVISION = moresca_trk$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION_LETTER = $(if $(filter shrink%,$(VARIANT)),B,A)
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -218,7 +219,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRI
 define STANDALONE_RULE
 $(VIEWS)/moresca_trk_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
-	    "revision $(if $(filter shrink%,$(VARIANT)),B,A)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)" \
+	    "revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)" \
 	    $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call STANDALONE_RULE,$(mode),$(corner)))))
@@ -302,14 +303,19 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs and own checks of both revisions, before and after the ECO, finished"
 
-signoff-variant: final
+# The sign-off run of one revision, then its own checks: CHECKS, MAKE_ARGUMENTS
+define signoff_and_checks
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(1); do \
 	    echo "own check: $$check ($(VARIANT))"; \
-	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) $(2) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$@ $(VARIANT): failed:$$failed"; exit 1; fi
+endef
+
+signoff-variant: final
+	$(call signoff_and_checks,$(OWN_CHECKS))
 
 # Release 1.1: the zero-prompt change, made as an ECO on both routed revisions
 # The patches apply to a copy of the sources, so release 1.0 still builds as it was.
@@ -356,13 +362,13 @@ eco-variant: $(BUILD)/eco/edits.tcl
 	cp $(RESULTS)/6_release.sdc $(RESULTS)/6_1_fill.sdc
 	$(LAYOUT) do-6_report do-gds > $(BUILD)/eco/$(VARIANT)_final.log 2>&1 \
 	    || { tail -30 $(BUILD)/eco/$(VARIANT)_final.log; exit 1; }
-	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(if $(filter shrink%,$(VARIANT)),B,A)" \
+	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(REVISION_LETTER)" \
 	    | diff - $(ECO_FROZEN) > $(BUILD)/eco/$(VARIANT)_frozen.diff \
 	    || { echo "eco-variant: the ECO removed other cells than $(ECO_FROZEN) lists"; head $(BUILD)/eco/$(VARIANT)_frozen.diff; exit 1; }
 
 # Write the list of removed cells again, after a deliberate change of the ECO
 eco-frozen:
-	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(if $(filter shrink%,$(VARIANT)),B,A)" > $(ECO_FROZEN)
+	python3 scripts/eco_frozen.py $(ECO_REPORT) "revision $(REVISION_LETTER)" > $(ECO_FROZEN)
 
 eco:
 	$(MAKE) --no-print-directory eco-variant VARIANT=base_eco
@@ -377,14 +383,7 @@ endif
 # Sign-off of one ECO'd revision, with the own checks that apply after an ECO
 ECO_CHECKS = clocks scan-shift
 eco-signoff-variant: eco-variant $(RELEASE_VIEWS)/moresca_trk.odb
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in $(ECO_CHECKS); do \
-	    echo "own check: $$check ($(VARIANT))"; \
-	    $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) \
-	        CHAINS=$(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)/scan_chains.rpt || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-signoff-variant $(VARIANT): failed:$$failed"; exit 1; fi
+	$(call signoff_and_checks,$(ECO_CHECKS),CHAINS=$(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)/scan_chains.rpt)
 
 eco-pin-identity:
 	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF)
