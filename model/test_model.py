@@ -274,15 +274,30 @@ def test_zero_window():
           amplitudes[:2] == [0xFFFF - 0x2000, 0xFFFF - 0x2000 - 0x1C00], str(amplitudes))
 
 
+def empty_window_packet():
+    """A seed, an empty window and a run: every sub-block reads zero samples."""
+    seed = model.Seed(number=3, symbol_count=64, sf_code=0, code_seed=5, delay=0, phase=0x40, frequency=-300,
+                      amplitude=900)
+    empty = model.Window(number=3, declared_beats=0)
+    symbols = model.Run(number=3, count=64, symbols=[1] * 64, words=4)
+    return seed, empty, symbols
+
+
+def zero_prompt_case():
+    """The committed zero_prompt case folder, or None when it is missing."""
+    folder = gen_cases.CASES_DIR / "zero_prompt"
+    if not (folder / "rec.hex").exists():
+        check("case folder tests/cases/zero_prompt exists", False)
+        return None
+    return folder
+
+
 def test_zero_prompt():
     check("release 1.0 gives a zero prompt the angle 18,177, the sum of the CORDIC steps",
           model.zero_prompt_angle(0x1234) == 18177 == sum(model.CORDIC_ANGLES) and model.cordic(0, 0)[0] == 18177)
 
     # Samples outside the window read as zero, so every sub-block of an empty window has a zero prompt
-    seed = model.Seed(number=3, symbol_count=64, sf_code=0, code_seed=5, delay=0, phase=0x40, frequency=-300,
-                      amplitude=900)
-    empty = model.Window(number=3, declared_beats=0)
-    symbols = model.Run(number=3, count=64, symbols=[1] * 64, words=4)
+    seed, empty, symbols = empty_window_packet()
     zero_prompts = []
     records = model.track_packet(seed, empty, symbols, 0, lambda n: model.Gains(2, 4, 3, 0), zero_prompts=zero_prompts)
     fields = [model.unpack_record(*record) for record in records]
@@ -294,9 +309,8 @@ def test_zero_prompt():
           [field["f"] for field in fields] == [-300] * 4, str([field["f"] for field in fields]))
 
     # Mid-packet zero prompt of the committed case: f jumps by twice the change of angle over 2^kf, then back
-    folder = gen_cases.CASES_DIR / "zero_prompt"
-    if not (folder / "rec.hex").exists():
-        check("case folder tests/cases/zero_prompt exists", False)
+    folder = zero_prompt_case()
+    if folder is None:
         return
     streams, expected, accesses = model.load_case(folder)
     _, _, blocks = model.run_case(streams, accesses)
@@ -335,10 +349,7 @@ def test_zero_prompt_hold():
           model.zero_prompt_angle(0x1234, hold=True) == 0x1234 and model.zero_prompt_angle(None, hold=True) == 0)
 
     # Every sub-block of an empty window, from the first on
-    seed = model.Seed(number=3, symbol_count=64, sf_code=0, code_seed=5, delay=0, phase=0x40, frequency=-300,
-                      amplitude=900)
-    empty = model.Window(number=3, declared_beats=0)
-    symbols = model.Run(number=3, count=64, symbols=[1] * 64, words=4)
+    seed, empty, symbols = empty_window_packet()
     gains = lambda n: model.Gains(2, 4, 3, 0)
     held = [model.unpack_record(*r) for r in model.track_packet(seed, empty, symbols, 0, gains, zero_prompt_hold=True)]
     release = [model.unpack_record(*r) for r in model.track_packet(seed, empty, symbols, 0, gains)]
@@ -350,9 +361,8 @@ def test_zero_prompt_hold():
           [field["a"] for field in held] == [field["a"] for field in release], str([field["a"] for field in held]))
 
     # Mid-packet zero prompt of the committed case
-    folder = gen_cases.CASES_DIR / "zero_prompt"
-    if not (folder / "rec.hex").exists():
-        check("case folder tests/cases/zero_prompt exists", False)
+    folder = zero_prompt_case()
+    if folder is None:
         return
     streams, _, accesses = model.load_case(folder)
     release_records, _, _ = model.run_case(streams, accesses)
