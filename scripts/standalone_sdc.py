@@ -78,8 +78,6 @@ def main():
     out.append("")
     out.append("# Routed clock tree")
     out.append("set_propagated_clock [all_clocks]")
-    while len(out) > 1 and out[-2] == "" and out[-1] == "":
-        out.pop()
     print("\n".join(out))
 
 
