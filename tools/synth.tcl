@@ -3,6 +3,7 @@
 # Take the output folder, thread count, SDC and RTL files from the command line
 lassign $argv out_dir threads sdc_file
 set rtl_files [lrange $argv 3 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "moresca_trk"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
@@ -31,17 +32,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL, keeping module borders so cells can be counted by module
-read_rtl -top moresca_trk {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 set_keep_hierarchy trk_*
 set_reset_inputs {rst_n presetn}
-link_design moresca_trk
+link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 set_thread_count $threads
 synthesize -stages $out_dir/stages
 
 # Write the netlist and reports
-write_netlist -flat -paths $out_dir/moresca_trk.v
+write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
