@@ -33,7 +33,7 @@ def outline(args, sizes):
     total = standard + macros
     print("outline: scan netlist %.0f um2 of cells, %.0f um2 of macros" % (standard, macros))
     best = None
-    for strip_rows in range(1, 60):
+    for strip_rows in range(1, 60) if args.shrunk else [0]:
         shrink = strip_rows * ROW
         for rows in range(150, 400):
             height = rows * ROW
@@ -41,9 +41,11 @@ def outline(args, sizes):
             first = 100.0 * total / (width * height)
             second = 100.0 * total / (width * (height - shrink))
             aspect = width / height
-            if abs(first - args.target) > 0.1 or abs(second - args.shrunk) > 0.5:
+            if abs(first - args.target) > 0.1 or (args.shrunk and abs(second - args.shrunk) > 0.5):
                 continue
-            score = ((aspect - args.aspect) / 0.25) ** 2 + ((second - args.shrunk) / 0.25) ** 2
+            score = ((aspect - args.aspect) / 0.25) ** 2
+            if args.shrunk:
+                score += ((second - args.shrunk) / 0.25) ** 2
             if best is None or score < best[0]:
                 best = (score, width, height, shrink, first, second, aspect)
     if best is None:
@@ -52,8 +54,9 @@ def outline(args, sizes):
     _, width, height, shrink, first, second, aspect = best
     print("outline: core %.2f x %.2f um (%d rows), %.2f:1, utilization %.2f %%" %
           (width, height, round(height / ROW), aspect, first))
-    print("outline: shrunk core %.2f x %.2f um after a strip of %.2f um, %.2f:1, utilization %.2f %%" %
-          (width, height - shrink, shrink, width / (height - shrink), second))
+    if args.shrunk:
+        print("outline: shrunk core %.2f x %.2f um after a strip of %.2f um, %.2f:1, utilization %.2f %%" %
+              (width, height - shrink, shrink, width / (height - shrink), second))
     return 0
 
 
@@ -95,7 +98,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--outline", action="store_true", help="derive the outline instead of reporting")
     parser.add_argument("--target", type=float, default=48.0)
-    parser.add_argument("--shrunk", type=float, default=55.0)
+    parser.add_argument("--shrunk", type=float, default=55.0, help="utilization of the shrunk outline, 0 for none")
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--variant", default="base", choices=["base", "shrink"])
