@@ -15,6 +15,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import trk_model as model  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASE_FOLDERS = {2: CASES_DIR, 3: CASES_DIR / "three_lanes"}
+TAGS = 4
 ROLL_OFF = 0.5
 PULSE_SPAN = 5
 CORDIC_GAIN = 1.6467602581
@@ -204,6 +206,12 @@ def retag(lines, lane):
     return [model.Line(line.data, lane, line.flag) for line in lines]
 
 
+def unbuilt(lanes, index=0):
+    """Tag of a lane that is not built, taking the unbuilt tags in turn."""
+    tags = list(range(lanes, TAGS))
+    return tags[index % len(tags)]
+
+
 @dataclass
 class Case:
     name: str
@@ -246,17 +254,26 @@ def setup_writes(lanes, loop_gain, coupling):
 
 # Cases
 
-def sustained_specs(rng, lanes):
+# Balance the lanes at 88 sub-blocks each, in packets of 12 to 20
+SHORT_PLANS = [
+    [(0, 256, 3.25, 1800.0), (2, 64, 10.75, -2500.0), (4, 16, 7.5, 900.0), (3, 32, 15.0625, 2200.0),
+     (6, 3, 8.625, 3600.0), (4, 12, 13.1875, -1500.0)],
+    [(1, 160, 6.875, -3100.0), (6, 4, 20.125, -4200.0), (5, 8, 4.3125, -700.0), (0, 320, 11.5, 5200.0),
+     (2, 64, 5.9375, 2700.0)],
+]
+
+# Balance the lanes at 272 sub-blocks each, in packets of 128 and 144, as a loaded gateway sends them
+LONG_PLANS = [
+    [(2, 512, 6.375, 2100.0), (6, 36, 12.8125, -2900.0)],
+    [(0, 2048, 9.625, -3400.0), (4, 144, 4.5625, 1600.0)],
+    [(5, 64, 14.1875, 4300.0), (3, 288, 7.25, -1200.0)],
+]
+
+
+def sustained_specs(rng, lanes, plans=SHORT_PLANS):
     specs = []
-    # Balance both lanes at 88 sub-blocks each
-    plans = [
-        [(0, 256, 3.25, 1800.0), (2, 64, 10.75, -2500.0), (4, 16, 7.5, 900.0), (3, 32, 15.0625, 2200.0),
-         (6, 3, 8.625, 3600.0), (4, 12, 13.1875, -1500.0)],
-        [(1, 160, 6.875, -3100.0), (6, 4, 20.125, -4200.0), (5, 8, 4.3125, -700.0), (0, 320, 11.5, 5200.0),
-         (2, 64, 5.9375, 2700.0)],
-    ]
     for lane in range(lanes):
-        for index, (sf_code, symbols, delay, frequency) in enumerate(plans[lane % 2]):
+        for index, (sf_code, symbols, delay, frequency) in enumerate(plans[lane % len(plans)]):
             specs.append(Packet(
                 lane=lane, number=0x0040 * (lane + 1) + index, sf_code=sf_code, symbols=symbols,
                 delay=delay, frequency=frequency,
@@ -268,7 +285,8 @@ def sustained_specs(rng, lanes):
 
 
 def case_sustained(rng, lanes, coupling=1200, loop_gain=0x332, chunk=1, name="sustained"):
-    built = build_packets(sustained_specs(rng, lanes), coupling, rng)
+    plans = LONG_PLANS if lanes > 2 and name == "sustained" else SHORT_PLANS
+    built = build_packets(sustained_specs(rng, lanes, plans), coupling, rng)
     streams = standard_streams(built, lanes, chunk)
     return Case(name, streams, setup_writes(lanes, loop_gain, coupling), built)
 
@@ -356,29 +374,43 @@ def case_descriptors(rng, lanes):
 
     # Repeat descriptors of built lanes under unbuilt tags, so that a tag taken modulo the
     # lane count lands a 34th seed on lane 1 or breaks up the words of lane 0.
-    dsc += retag(tracked[0].descriptor_lines(), 3)
-    dsc += interleave([retag(ordinary[1].descriptor_lines(), 2), concat(b.descriptor_lines() for b in ordinary)])
+    low, high = unbuilt(lanes, 0), unbuilt(lanes, 1)
+    dsc += retag(tracked[0].descriptor_lines(), high)
+    dsc += interleave([retag(ordinary[1].descriptor_lines(), low), concat(b.descriptor_lines() for b in ordinary)])
 
     # Hold back every window and run for about 765 cycles behind unbuilt-lane spacers
-    smp = [spacer("smp", 2), spacer("smp", 3), spacer("smp", 2),
-           model.Line(0x0000_0004_0000_0005 | (0x0003 << 48), 3, 1), spacer("smp", 3, 0)]
-    smp += retag(ordinary[0].window[:2], 2)
-    sym = [spacer("sym", 2), spacer("sym", 3), spacer("sym", 2), model.Line(0x0001_0005, 3, 1)]
-    sym += retag(ordinary[0].run[:2], 2)
+    smp = [spacer("smp", low), spacer("smp", high), spacer("smp", low),
+           model.Line(0x0000_0004_0000_0005 | (0x0003 << 48), high, 1), spacer("smp", high, 0)]
+    smp += retag(ordinary[0].window[:2], low)
+    sym = [spacer("sym", low), spacer("sym", high), spacer("sym", low), model.Line(0x0001_0005, high, 1)]
+    sym += retag(ordinary[0].run[:2], low)
 
     # Interleave both lanes, with unbuilt-lane beats in the middle of their windows and runs
     lane0 = concat(b.window for b in ordinary)
     lane1 = concat(b.window for b in tracked)
     middle = min(len(lane0), len(lane1))
     body = interleave([lane0, lane1])
-    body[middle:middle] = [model.Line(0x7F80_7F80_7F80_7F80, 2, 0)] + retag(tracked[1].window[:1], 3)
+    body[middle:middle] = [model.Line(0x7F80_7F80_7F80_7F80, low, 0)] + retag(tracked[1].window[:1], high)
     smp += body
     lane0 = concat(b.run for b in ordinary)
     lane1 = concat(b.run for b in tracked)
     middle = min(len(lane0), len(lane1))
     body = interleave([lane0, lane1])
-    body[middle:middle] = [model.Line(0xFFFF_FFFF, 3, 0)] + retag(ordinary[4].run[:1], 2)
+    body[middle:middle] = [model.Line(0xFFFF_FFFF, high, 0)] + retag(ordinary[4].run[:1], low)
     sym += body
+
+    # Give lane 2 two packets, with an unbuilt-lane copy of its descriptor, of a window header
+    # inside its first window and of a run header inside its first run
+    if lanes > 2:
+        third = build_packets([good_packet(rng, 2, 0x0200 + i) for i in range(2)], coupling, rng)
+        built += third
+        dsc += concat(b.descriptor_lines() for b in third) + retag(third[0].descriptor_lines(), high)
+        window = list(third[0].window)
+        window[3:3] = retag(third[1].window[:1], high)
+        smp += window + third[1].window
+        run = list(third[0].run)
+        run[2:2] = retag(third[1].run[:1], high)
+        sym += run + third[1].run
 
     streams = {"dsc": dsc, "smp": smp, "sym": sym}
     return Case("descriptors", streams, setup_writes(lanes, 0x342, coupling), built)
@@ -410,6 +442,9 @@ def case_edges(rng, lanes):
             good_packet(rng, 1, 0x0805, sf_code=2, symbols=40, amplitude_seed=0x6B2D)]
     specs += loud
     built += build_packets(loud, coupling, rng)
+    if lanes > 2:
+        specs += [good_packet(rng, 2, 0x0900, sf_code=0, symbols=320), good_packet(rng, 2, 0x0901)]
+        built += build_packets(specs[-2:], coupling, rng)
     first = built[0]
     first.declared_beats = (128 * (first.subblocks - 1) + int(first.packet.delay) + 70) // 4
     first.window[0].data = (first.window[0].data & ~(0xFFFFFFFF << 16)) | (first.declared_beats << 16)
@@ -476,7 +511,7 @@ def case_deadlock(rng, lanes):
     lane0 = built[5:]
 
     # Hold back the seeds of lane 1, so that it first fills up on windows and runs it must keep
-    held = [spacer("dsc", 2 + i % 2) for i in range(6)]
+    held = [spacer("dsc", unbuilt(lanes, i)) for i in range(6)]
     streams = {
         "dsc": concat(b.descriptor_lines() for b in lane0) + held + concat(b.descriptor_lines() for b in lane1),
         "smp": concat(b.window for b in lane0) + concat(b.window for b in lane1),
@@ -508,8 +543,8 @@ def case_idle(rng, lanes):
     # words for unbuilt lanes follow for a while, and lane 1 must stay ready meanwhile.
     holder = build_packets([good_packet(rng, 1, 0x0D00, sf_code=0, symbols=4080, descriptor_symbols=64),
                             good_packet(rng, 1, 0x0D01, sf_code=0, symbols=64)], coupling, rng)
-    held = [spacer("dsc", 2 + i % 2) for i in range(8)]
-    passing = [spacer("sym", 2 + i % 2, 1 if i == 0 else 0) for i in range(32)]
+    held = [spacer("dsc", unbuilt(lanes, i)) for i in range(8)]
+    passing = [spacer("sym", unbuilt(lanes, i), 1 if i == 0 else 0) for i in range(32)]
     following = [model.Line(line.data, line.lane, line.flag) for line in holder[1].run]
     following[0].idle = 1
     streams = {"dsc": concat(b.descriptor_lines() for b in built) + held + concat(b.descriptor_lines() for b in holder),
@@ -549,17 +584,33 @@ def case_zero_prompt(rng, lanes):
     return Case("zero_prompt", streams, accesses, built)
 
 
-# Counts that the case descriptions promise for two lanes
+# Counts that the case descriptions promise, by lane count
 PROMISED_REGISTERS = {
-    "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004},
-    "descriptors": {0x020: 0x0008_0809, 0x024: 3, 0x100: 0x0000_0006, 0x104: 0x0003_0003, 0x108: 0,
-                    0x120: 0x001E_0002, 0x124: 0, 0x128: 0x0000_0001},
-    "edges": {0x020: 0, 0x100: 4, 0x104: 0, 0x108: 0, 0x120: 6, 0x124: 0, 0x128: 0x0103_0000},
-    "deadlock": {0x020: 0x0006_0000, 0x100: 4, 0x120: 5},
-    "idle": {0x020: 0x0008_2000, 0x100: 4, 0x120: 2},
-    "zero_prompt": {0x100: 1, 0x120: 0},
+    2: {
+        "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004},
+        "descriptors": {0x020: 0x0008_0809, 0x024: 3, 0x100: 0x0000_0006, 0x104: 0x0003_0003, 0x108: 0,
+                        0x120: 0x001E_0002, 0x124: 0, 0x128: 0x0000_0001},
+        "edges": {0x020: 0, 0x100: 4, 0x104: 0, 0x108: 0, 0x120: 6, 0x124: 0, 0x128: 0x0103_0000},
+        "deadlock": {0x020: 0x0006_0000, 0x100: 4, 0x120: 5},
+        "idle": {0x020: 0x0008_2000, 0x100: 4, 0x120: 2},
+        "zero_prompt": {0x100: 1, 0x120: 0},
+    },
+    3: {
+        "pairing": {0x100: 0x0002_0006, 0x104: 0x0002_0002, 0x120: 0x0004_000E, 0x124: 0x0004_0004,
+                    0x140: 0x0002_0006, 0x144: 0x0002_0002},
+        "descriptors": {0x020: 0x000C_090A, 0x024: 3, 0x100: 0x0000_0006, 0x104: 0x0003_0003, 0x108: 0,
+                        0x120: 0x001E_0002, 0x124: 0, 0x128: 0x0000_0001, 0x140: 2, 0x144: 0, 0x148: 0},
+        "edges": {0x020: 0, 0x100: 4, 0x104: 0, 0x108: 0, 0x120: 6, 0x124: 0, 0x128: 0x0103_0000,
+                  0x140: 2, 0x144: 0, 0x148: 0},
+        "deadlock": {0x020: 0x0006_0000, 0x100: 4, 0x120: 5, 0x140: 0},
+        "idle": {0x020: 0x0008_2000, 0x100: 4, 0x120: 2, 0x140: 0},
+        "zero_prompt": {0x100: 1, 0x120: 0, 0x140: 0},
+    },
 }
-PROMISED_RECORDS = {"sustained": [88, 88], "bursts": [88, 88], "zero_prompt": [132, 0]}
+PROMISED_RECORDS = {
+    2: {"sustained": [88, 88], "bursts": [88, 88], "zero_prompt": [132, 0]},
+    3: {"sustained": [272, 272, 272], "bursts": [88, 88, 88], "zero_prompt": [132, 0, 0]},
+}
 PROMISED_ZERO_PROMPTS = {"zero_prompt": [(0, ZERO_PROMPT_SUBBLOCK)]}
 
 
@@ -569,7 +620,8 @@ def frequency_jumps(records, index):
     return frequency[1] - frequency[0], frequency[2] - frequency[1]
 
 
-def broken_promises(name, registers, records_per_lane, records=None, zero_prompts=None, zero_prompt_hold=False):
+def broken_promises(name, lanes, registers, records_per_lane, records=None, zero_prompts=None,
+                    zero_prompt_hold=False):
     problems = []
     promised = PROMISED_ZERO_PROMPTS.get(name)
     if promised is not None:
@@ -585,10 +637,10 @@ def broken_promises(name, registers, records_per_lane, records=None, zero_prompt
                 elif abs(jump) < ZERO_PROMPT_JUMP or jump * back >= 0 or abs(jump + back) > abs(jump) // 4:
                     problems.append(f"lane {lane} record {index}: f steps by {jump} and then by {back}, "
                                     f"promised a jump of {ZERO_PROMPT_JUMP} or more that the next record takes back")
-    for address, value in PROMISED_REGISTERS.get(name, {}).items():
+    for address, value in PROMISED_REGISTERS[lanes].get(name, {}).items():
         if registers.get(address) != value:
             problems.append(f"register {address:#05x} reads {registers.get(address, 0):#010x}, promised {value:#010x}")
-    promised = PROMISED_RECORDS.get(name)
+    promised = PROMISED_RECORDS[lanes].get(name)
     if promised is not None and records_per_lane != promised:
         problems.append(f"records per lane {records_per_lane}, promised {promised}")
     return problems
@@ -696,12 +748,22 @@ def main():
     parser = argparse.ArgumentParser(description="write the Moresca-TRK test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--lanes", type=int, default=2, choices=(2, 3, 4), help="NUM_LANES of the bench (default 2)")
-    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--out", type=Path,
+                        help="folder of the cases (default tests/cases, for three lanes tests/cases/three_lanes)")
     parser.add_argument("--verbose", action="store_true", help="print the tracking errors of every packet")
     parser.add_argument("--zero-prompt-hold", action="store_true",
                         help="expect release 1.1's zero-prompt rule in rec.hex (default: release 1.0's)")
     arguments = parser.parse_args()
     names = arguments.names or list(CASES)
+
+    # Refuse a lane count whose promised counts are not written down
+    if arguments.lanes not in PROMISED_REGISTERS:
+        print(f"no promised counts for {arguments.lanes} lanes, so their cases cannot be checked")
+        return 1
+    if arguments.lanes == 3 and not arguments.zero_prompt_hold:
+        print("the three-lane derivative has release 1.1's zero-prompt rule, so give --zero-prompt-hold")
+        return 1
+    out = arguments.out or CASE_FOLDERS[arguments.lanes]
 
     failures = 0
     print(f"{'case':12s} {'seconds':>7s} {'records':>7s} {'smp':>6s} {'dsc':>5s} {'sym':>5s} {'cycles':>7s}  notes")
@@ -709,7 +771,7 @@ def main():
         started = time.perf_counter()
         rng = np.random.default_rng([0x4D54, list(CASES).index(name)])
         case = CASES[name](rng, arguments.lanes)
-        records, registers, summary = write_case(case, arguments.out / name, arguments.lanes,
+        records, registers, summary = write_case(case, out / name, arguments.lanes,
                                                  zero_prompt_hold=arguments.zero_prompt_hold)
         seconds = time.perf_counter() - started
         notes = []
@@ -723,16 +785,14 @@ def main():
               f"{summary['sym']:5d} {summary['cycles']:7d}  {'; '.join(notes)}")
         if arguments.verbose:
             print("\n".join(tracking_report(case, records)))
-        if arguments.lanes == 2:
-            for problem in broken_promises(name, registers, summary["records_per_lane"], records,
-                                           summary["zero_prompts"], arguments.zero_prompt_hold):
-                print(f"  {name}: {problem}")
-                failures += 1
+        for problem in broken_promises(name, arguments.lanes, registers, summary["records_per_lane"], records,
+                                       summary["zero_prompts"], arguments.zero_prompt_hold):
+            print(f"  {name}: {problem}")
+            failures += 1
         if summary["cycles"] > 150000:
             print(f"  {name}: estimated {summary['cycles']} cycles, over the 150,000 budget")
             failures += 1
-    if arguments.lanes != 2:
-        print(f"the counts promised for two lanes were not checked for {arguments.lanes} lanes")
+    print(f"{len(names)} cases written to {out}, {failures} broken promises")
     return 1 if failures else 0
 
 

@@ -432,11 +432,13 @@ def test_comparison():
 
 
 def test_committed_cases():
-    folders = sorted(p for p in gen_cases.CASES_DIR.iterdir() if p.is_dir())
-    check("case folders present", len(folders) == len(gen_cases.CASES), f"{len(folders)} found")
-    for folder in folders:
-        problems = model.check_case(folder)
-        check(f"case {folder.name} matches the model", problems == [], "; ".join(problems[:3]))
+    # The three-lane cases have release 1.1's zero-prompt rule
+    for lanes, root in gen_cases.CASE_FOLDERS.items():
+        folders = sorted(p for p in root.iterdir() if p.is_dir() and p.name in gen_cases.CASES)
+        check(f"{lanes}-lane case folders present", len(folders) == len(gen_cases.CASES), f"{len(folders)} found")
+        for folder in folders:
+            problems = model.check_case(folder, lanes, zero_prompt_hold=lanes > 2)
+            check(f"{lanes}-lane case {folder.name} matches the model", problems == [], "; ".join(problems[:3]))
 
 
 def main():
