@@ -70,6 +70,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "MORESCA_TRK3"
+    ],
     "plusargs": [
       "+test=workload +case=three_lanes/sustained",
       "+test=bursts +case=three_lanes/bursts",
@@ -101,7 +104,7 @@
   },
   "goal": {
     "figure": "bench_delivered_chip_rate_multiple",
-    "claimed": null
+    "claimed": 39.05
   },
   "lineage": {
     "kind": "own",
