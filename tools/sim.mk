@@ -6,34 +6,51 @@ SIM_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              tb/cells/sg13g2_slgcp_1.v
+
+# The two-lane block, or with DESIGN=moresca_trk3 the three-lane derivative on release 1.1's sources
+DESIGN ?= moresca_trk
+ifeq ($(DESIGN),moresca_trk3)
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk3.json"))["files"]))')
+SIM_SOURCES = $(BUILD)/eco/src/patched
+SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
+SIM_TOP_DEFINE = -DMORESCA_TRK3
+SIM_BUILD = build/sim/moresca_trk3
+BENCH_RUN ?= +test=edges +case=three_lanes/edges
+else
 SIM_RTL = $(sort $(wildcard rtl/*.v))
+SIM_SOURCES =
+SIM_BENCH = tb/moresca_trk_tb.sv
+SIM_TOP_DEFINE =
 SIM_BUILD = build/sim
 BENCH_RUN ?= +test=edges +case=edges
+endif
+SIM_DEFINES = -DFUNCTIONAL $(SIM_TOP_DEFINE)
 
 .PHONY: bench-fourstate fourstate fourstate-fails scan-shift scan-shift-fails
 
 # One testbench run in Poppy, in four states
-bench-fourstate:
+bench-fourstate: $(SIM_SOURCES)
 	@mkdir -p $(SIM_BUILD)
-	@echo "four-state run: $(BENCH_RUN)"
-	@poppy sim -DFUNCTIONAL $(SIM_MODELS) $(SIM_RTL) tb/moresca_trk_tb.sv --top moresca_trk_tb --seed 1 \
+	@echo "four-state run of $(DESIGN): $(BENCH_RUN)"
+	@poppy sim $(SIM_DEFINES) $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) --top moresca_trk_tb --seed 1 \
 	    $(BENCH_RUN) +period_ns=8.138 > $(SIM_BUILD)/bench_fourstate.log 2>&1; \
 	  status=$$?; grep -v -e '^- ' -e 'has no time unit' $(SIM_BUILD)/bench_fourstate.log; \
 	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/bench_fourstate.log && \
 	  test "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(SIM_BUILD)/bench_fourstate.log | tail -n 1)" = "BENCH PASS"
 
 # Control outputs known after reset, in Poppy
-fourstate:
+fourstate: $(SIM_SOURCES)
 	@mkdir -p $(SIM_BUILD)
-	@poppy sim -DFUNCTIONAL $(SIM_MODELS) $(SIM_RTL) tb/fourstate_tb.sv --top moresca_trk_fourstate_tb --seed 1 \
+	@echo "four-state check of $(DESIGN)"
+	@poppy sim $(SIM_DEFINES) $(SIM_MODELS) $(SIM_RTL) tb/fourstate_tb.sv --top moresca_trk_fourstate_tb --seed 1 \
 	    > $(SIM_BUILD)/fourstate.log 2>&1; \
 	  status=$$?; grep -v 'has no time unit' $(SIM_BUILD)/fourstate.log; \
 	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(SIM_BUILD)/fourstate.log | tail -n 1)" = "BENCH PASS"
 
 # The check must fail when the resets are never asserted
-fourstate-fails:
+fourstate-fails: $(SIM_SOURCES)
 	@mkdir -p $(SIM_BUILD)
-	@poppy sim -DFUNCTIONAL $(SIM_MODELS) $(SIM_RTL) tb/fourstate_tb.sv --top moresca_trk_fourstate_tb --seed 1 \
+	@poppy sim $(SIM_DEFINES) $(SIM_MODELS) $(SIM_RTL) tb/fourstate_tb.sv --top moresca_trk_fourstate_tb --seed 1 \
 	    +no_reset > $(SIM_BUILD)/fourstate_no_reset.log 2>&1; \
 	  status=$$?; grep -e 'four-state check' -e 'BENCH' $(SIM_BUILD)/fourstate_no_reset.log; \
 	  test $$status -ne 0 && grep -q "BENCH FAIL unknown control outputs" $(SIM_BUILD)/fourstate_no_reset.log
@@ -41,17 +58,23 @@ fourstate-fails:
 
 # Scan shift through every chain of the routed netlist, with the kit's cell models
 SIM_CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ifeq ($(DESIGN),moresca_trk3)
+NETLIST ?= $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk3/$(VARIANT)/6_final.v
+CHAINS ?= $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk3/$(VARIANT)/scan_chains.rpt
+SCAN_SHIFT_BUILD = build/scan_shift/moresca_trk3
+else
 NETLIST ?= $(RESULTS)/6_final.v
 CHAINS ?= $(REPORTS)/scan_chains.rpt
 SCAN_SHIFT_BUILD = build/scan_shift
+endif
 SCAN_SHIFT_MODELS = $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v \
                     $(filter-out tb/cells/%,$(SIM_MODELS))
 
 # Shift with the table of a chain report: REPORT DIR
 scan_shift_run = mkdir -p $(2) && \
     python3 scripts/scan_shift.py --chains $(1) --netlist $(NETLIST) --out $(2)/scan_chains.svh > $(2)/scan_shift.log 2>&1 && \
-    timeout 300 poppy sim -nospecify --threads 4 -I $(2) $(SCAN_SHIFT_MODELS) $(NETLIST) tb/scan_shift_tb.sv \
-        --top scan_shift_tb --seed 1 >> $(2)/scan_shift.log 2>&1
+    timeout 300 poppy sim -nospecify --threads 4 $(SIM_TOP_DEFINE) -I $(2) $(SCAN_SHIFT_MODELS) $(NETLIST) \
+        tb/scan_shift_tb.sv --top scan_shift_tb --seed 1 >> $(2)/scan_shift.log 2>&1
 
 scan-shift:
 	@start=$$SECONDS; $(call scan_shift_run,$(CHAINS),$(SCAN_SHIFT_BUILD)); \
