@@ -10,8 +10,10 @@ the ports and registers. The reference model in ``model/`` computes
 exactly what is written here, and the testbench checks the RTL against
 it.
 
-``NUM_LANES`` (written L below) is the number of lanes. The delivered
-design has two. Lane tags are two bits wide for every lane count.
+``NUM_LANES`` (written L below) is the number of lanes. Releases 1.0
+and 1.1 of ``moresca_trk`` have two. The derivative ``moresca_trk3`` is
+release 1.1 with three lanes, and `Three lanes`_ gives what differs
+there. Lane tags are two bits wide for every lane count.
 
 Ports
 -----
@@ -779,3 +781,77 @@ An APB reset (``presetn`` low) clears the APB block only. While it lasts
 ``pready`` and ``pslverr`` are low, so an access started then waits and
 completes once the reset has ended. The lanes keep their loaded gains
 and go on tracking.
+
+Three lanes
+-----------
+
+The derivative ``moresca_trk3`` contains release 1.1's block with L = 3
+(instance ``u_trk``) and no other logic. Every rule above holds for it
+with L = 3. The table gives what then differs from the two-lane block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two lanes
+     - Three lanes
+   * - ``smp_ready``, ``dsc_ready``, ``sym_ready``
+     - 2 bits
+     - 3 bits
+   * - Tags of lanes that are not built
+     - 2 and 3
+     - 3
+   * - ``ID``
+     - 0x4D54_0102
+     - 0x4D54_0103
+   * - Lane registers
+     - 0x100 to 0x12C
+     - 0x100 to 0x14C, lane 2 at 0x140 to 0x14C
+   * - Seed queue
+     - two regions of 32 seeds
+     - three regions of 32 seeds
+   * - Zero prompt
+     - release 1.0's or release 1.1's rule
+     - release 1.1's rule
+
+Sharing
+~~~~~~~
+
+The three lanes share the sample port, the seed queue and the record
+queue. The sample port takes one beat a cycle for any lane. A lane
+advances 32 data beats a sub-block, so three lanes need 96 beats in the
+129 cycles or more of a sub-block, which the port can carry.
+
+The seed queue's SRAM has four regions of 32 seeds, one for each tag.
+Each built lane has its own, so a seed for lane 2 never takes the room
+of another lane, and the region of tag 3 stays unused. Seeds are handed
+to the lanes one at a time. Descriptor words of different lanes and the
+hand-offs meet with the outcome given under `Concurrent requests`_, and
+the order between lanes is free.
+
+The record queue's 129 records are shared by all lanes. A lane that
+tracks alone still completes 131 sub-blocks while ``est_ready`` stays
+low. When several lanes track, every one of them waits at its next
+boundary once the queue and its own two record buffers are full. Records
+of one lane leave in sub-block order, and the order between lanes is
+free.
+
+Delivered throughput
+~~~~~~~~~~~~~~~~~~~~
+
+A record stands for 64 chips, and a chip lasts 32 ``clk`` cycles, so one
+record in every 2,048 cycles is one chip rate. The delivered chip-rate
+multiple D counts records at the estimate port, packet starts and every
+wait included. Take as t\ :sub:`first` the latest, over the lanes, of the
+cycle in which the lane's first record of the traffic is taken (its
+second beat), and as t\ :sub:`last` the earliest, over the lanes, of the
+cycle in which the lane's last record is taken. Every lane has work
+between the two. With R the number of records of all lanes taken after
+t\ :sub:`first` and no later than t\ :sub:`last`,
+
+    D = 2,048 R / (t\ :sub:`last` - t\ :sub:`first`).
+
+D holds for any lane count. Three lanes must deliver D of 38.0 or more
+when every lane carries long packets back to back. Lanes that never wait
+give at most L x 2,048 / (129 + T), so D falls short of that bound by
+the packet starts and the waits at the shared ports and queues.
