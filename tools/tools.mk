@@ -5,10 +5,10 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
 # Synthesis: OUT_DIR THREADS SDC FILES...
-SYNTHESIZE = $(GATESYN) tools/synth.tcl
+SYNTHESIZE = SYNTH_TOP=$(DESIGN) $(GATESYN) tools/synth.tcl
 
 # Reference model of the RTL for the equivalence check: OUT FILES...
-EQUIV_REFERENCE = $(GATESYN) ref --top moresca_trk --lib $(SLOW_STDCELL_LIB) $(foreach m,$(SRAMS),--lib $(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) --remove-port scan_out -o
+EQUIV_REFERENCE = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_STDCELL_LIB) $(foreach m,$(SRAMS),--lib $(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) --remove-port scan_out -o
 
 # Equivalence check of a job file, and the writer of that file
 EQUIVALENCE = $(EQCHECK) --config
@@ -18,6 +18,6 @@ EQUIV_JOB = python3 tools/equiv_job.py
 LAYOUT_TCL = $(LAYPNR) -exit
 
 # The flow's stages, run by the layout tool
-LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
     SKIP_REPORT_METRICS=1 -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
