@@ -2,8 +2,21 @@
 
 THREADS ?= 8
 VARIANT ?= base
-DESIGN_JSON ?= design.json
 BUILD := build
+
+# The two-lane block of releases 1.0 and 1.1, or the three-lane derivative
+DESIGN ?= moresca_trk
+ifeq ($(DESIGN),moresca_trk3)
+  DESIGN_JSON ?= designs/moresca_trk3.json
+  FLOW_CONFIG = flow/moresca_trk3.mk
+  SYNTH_DIR = $(BUILD)/trk3/synth
+else
+  DESIGN_JSON ?= design.json
+  FLOW_CONFIG = flow/config.mk
+  SYNTH_DIR = $(BUILD)/synth
+endif
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+ECO_SRC = $(BUILD)/eco/src
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -16,11 +29,11 @@ FUNC_SDC = constraints/moresca_trk_func.sdc
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) is missing))
 
 FLOW_WORK = $(CURDIR)/$(BUILD)/flow
-RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(VARIANT)
-REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(VARIANT)
-LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/moresca_trk/$(VARIANT)
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-POWER_SOURCES = signoff/moresca_trk$(if $(filter shrink,$(VARIANT)),_shrink)_power.toml
+POWER_SOURCES = signoff/$(DESIGN)$(if $(filter shrink,$(VARIANT)),_shrink)_power.toml
 
 include tools/tools.mk
 
@@ -31,17 +44,20 @@ include tools/tools.mk
 all: place
 
 # Synthesis
-synth: $(BUILD)/synth/moresca_trk.v
+synth: $(SYNTH_NETLIST)
 
-$(BUILD)/synth/moresca_trk.v: $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
-	@mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $(BUILD)/synth $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
-	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	python3 scripts/cell_report.py $@ > $(BUILD)/synth/cells_by_module.rpt
-	cat $(BUILD)/synth/cells_by_module.rpt
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_report.py $@ > $(SYNTH_DIR)/cells_by_module.rpt
+	cat $(SYNTH_DIR)/cells_by_module.rpt
+
+# The derivative's RTL is release 1.1's patched copy
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
 
 # Netlist and constraints for the flow, which then runs from its first stage
-$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/moresca_trk.v
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	@mkdir -p $(RESULTS)
 	cp $< $@
 	@rm -f $(RESULTS)/1_synth.odb
@@ -51,7 +67,7 @@ $(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	@rm -f $(RESULTS)/1_synth.odb
 
 # Stage inputs that the flow itself does not track
-$(RESULTS)/2_1_floorplan.odb: flow/config.mk flow/layout_plan.tcl flow/pins.tcl flow/tracks.tcl \
+$(RESULTS)/2_1_floorplan.odb: flow/config.mk $(FLOW_CONFIG) flow/layout_plan.tcl flow/pins.tcl flow/tracks.tcl \
     flow/routing_layers.tcl flow/scan_swap.tcl
 	@rm -f $@
 $(RESULTS)/2_2_floorplan_macro.odb: flow/layout_plan.tcl flow/macros.tcl
@@ -101,8 +117,8 @@ check-placed-fails:
 
 # Floorplan and scan targets
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config flow/config.mk \
-	    --variant $(VARIANT) --netlist $(BUILD)/synth/moresca_trk.v --chains $(REPORTS)/scan_chains.rpt
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config $(FLOW_CONFIG) \
+	    --variant $(VARIANT) --netlist $(SYNTH_NETLIST) --chains $(REPORTS)/scan_chains.rpt
 
 # The check must reject a floorplan with known faults, each by its own message
 check-floorplan-fails:
@@ -116,15 +132,16 @@ check-floorplan-fails:
 	grep -q "uses TopMetal2" $(BUILD)/floorplan_bad.log
 	grep -q "chains on clk are unbalanced" $(BUILD)/floorplan_bad.log
 	grep -q "has no 40 um placement keep-out" $(BUILD)/floorplan_bad.log
+	grep -q "lane 0 has only 0.0 % of its cell area in its own column" $(BUILD)/floorplan_bad.log
 	@echo "check-floorplan-fails: the faulty floorplan was rejected on each fault"
 
 utilization:
-	python3 scripts/utilization.py --netlist $(BUILD)/synth/moresca_trk.v --variant $(VARIANT) \
+	python3 scripts/utilization.py --netlist $(SYNTH_NETLIST) --config $(FLOW_CONFIG) --variant $(VARIANT) \
 	    $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_place.def $(RESULTS)/6_final.def
 
 # Layout picture of the latest routed or placed database
 picture:
-	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/moresca_trk_$(VARIANT).png \
+	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT).png \
 	    klayout -zz -r scripts/layout_picture.py
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed design
@@ -166,7 +183,7 @@ pin-identity-fails:
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = moresca_trk$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION = $(DESIGN)$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 REVISION_LETTER = $(if $(filter shrink%,$(VARIANT)),B,A)
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
@@ -176,11 +193,11 @@ CORNER_NAME_slow = slow_1p08V_125C
 CORNER_NAME_typ = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
 SOURCE_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-VIEW_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(mode)_$(corner).sdc \
-        $(VIEWS)/moresca_trk_$(mode)_$(corner).lib)) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(corner).spef) \
-    $(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt .gds .def .odb) $(VIEWS)/slack_check.txt
-SLOW_SESSION_FILES = $(addprefix $(VIEWS)/moresca_trk,_func_slow.lib .lef .v _pins.txt)
+VIEW_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc \
+        $(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+    $(addprefix $(VIEWS)/$(DESIGN),.lef .v _pins.txt .gds .def .odb) $(VIEWS)/slack_check.txt
+SLOW_SESSION_FILES = $(addprefix $(VIEWS)/$(DESIGN),_func_slow.lib .lef .v _pins.txt)
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=base
@@ -217,7 +234,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRI
 
 # Constraints that stand alone, every delay a number, one file a mode and corner
 define STANDALONE_RULE
-$(VIEWS)/moresca_trk_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
 	    "revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)" \
 	    $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
@@ -227,34 +244,34 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call STAN
 # Timing models, one session a mode and corner; the slow functional one also
 # writes abstract, netlist and pin table
 define MODEL_RULE
-$(VIEWS)/moresca_trk_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(addprefix $(VIEWS)/moresca_trk,.lef .v _pins.txt)) &: \
-    $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef $(VIEWS)/moresca_trk_$(1)_$(2).sdc flow/handoff.tcl
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(addprefix $(VIEWS)/$(DESIGN),.lef .v _pins.txt)) &: \
+    $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc flow/handoff.tcl
 	@mkdir -p $(VIEWS) $(HANDOFF)/logs
 	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
-	    SDC=$(CURDIR)/$(VIEWS)/moresca_trk_$(1)_$(2).sdc MODE=$(1) CORNER=$(2) LIB=$(VIEWS)/moresca_trk_$(1)_$(2).lib \
-	    $(if $(filter func_slow,$(1)_$(2)),LEF=$(VIEWS)/moresca_trk.lef NETLIST=$(VIEWS)/moresca_trk.v \
-	        PINS=$(VIEWS)/moresca_trk_pins.txt) \
+	    SDC=$(CURDIR)/$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc MODE=$(1) CORNER=$(2) CELL=$(DESIGN) LIB=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib \
+	    $(if $(filter func_slow,$(1)_$(2)),LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+	        PINS=$(VIEWS)/$(DESIGN)_pins.txt) \
 	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log; rm -f $(VIEWS)/moresca_trk_$(1)_$(2).lib; exit 1; }
+	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log; rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).lib; exit 1; }
 	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(mode),$(corner)))))
 
 # Slack with the stand-alone constraints against the sign-off run
-$(VIEWS)/slack_check.txt: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/moresca_trk_$(mode)_$(corner).lib)) \
+$(VIEWS)/slack_check.txt: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib)) \
     $(SIGNOFF_OUT)/report.json scripts/compare_slack.py
 	python3 scripts/compare_slack.py $(SIGNOFF_OUT)/report.json \
 	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/logs/$(VARIANT)_$(mode)_$(corner).log)) \
 	    > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # Copy layout and the sign-off extraction of each corner
-$(addprefix $(VIEWS)/moresca_trk.,gds def): $(VIEWS)/moresca_trk.%: $(RESULTS)/6_final.%
+$(addprefix $(VIEWS)/$(DESIGN).,gds def): $(VIEWS)/$(DESIGN).%: $(RESULTS)/6_final.%
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/moresca_trk_$(corner).spef: $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(corner)).spef ; @mkdir -p $(VIEWS) && cp $$< $$@))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/$(DESIGN)_$(corner).spef: $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(corner)).spef ; @mkdir -p $(VIEWS) && cp $$< $$@))
 
 # Database for OpenROAD, which cannot read the layout tool's newer schema
-$(VIEWS)/moresca_trk.odb: $(VIEWS)/moresca_trk.def flow/write_odb.tcl
+$(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).def flow/write_odb.tcl
 	@mkdir -p $(HANDOFF)/logs
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" DEF=$< OUT=$@ \
@@ -264,7 +281,7 @@ $(VIEWS)/moresca_trk.odb: $(VIEWS)/moresca_trk.def flow/write_odb.tcl
 
 # Early sign-off on the placed design
 early:
-	signoff run signoff/moresca_trk.toml --early $(RESULTS)/3_3_place_gp.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def
 
 # Equivalence of the placed netlist with the RTL, run in the real folder behind build/
 equiv:
@@ -322,7 +339,6 @@ signoff-variant: final
 ECO_PATCHES = eco/zero_prompt_rtl.patch eco/zero_prompt_bench.patch
 ECO_REGISTERS = eco/zero_prompt_registers.txt
 ECO_DESIGN = eco/design.json
-ECO_SRC = $(BUILD)/eco/src
 ECO_RTL = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 RELEASE_VARIANT = $(patsubst %_eco,%,$(VARIANT))
 RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)

@@ -1,20 +1,23 @@
 # Moresca-TRK layout settings
 
+# The three-lane settings set the design, outline and density first and then
+# include this file, so those lines here are defaults.
+
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Design and kit
-export DESIGN_NAME = moresca_trk
-export DESIGN_NICKNAME = moresca_trk
+export DESIGN_NAME ?= moresca_trk
+export DESIGN_NICKNAME ?= moresca_trk
 export PLATFORM = ihp-sg13g2
 export FLOW_VARIANT ?= base
 export NUM_CORES ?= 8
 export OR_SEED = 1
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/moresca_trk.v
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/moresca_trk.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/moresca_trk_func.sdc
 export TRK_SDC_FILE = $(SDC_FILE)
 
@@ -34,9 +37,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # removes a strip of SHRINK_UM from the south edge and keeps the north edge in
 # place. The strip is a whole number of rows, and each row is nine horizontal
 # tracks of 0.42 um, so the kept west and east pins stay on their tracks.
-export CORE_WIDTH_UM = 3366.24
-export CORE_HEIGHT_UM = 835.38
-export SHRINK_UM = 105.84
+export CORE_WIDTH_UM ?= 3366.24
+export CORE_HEIGHT_UM ?= 835.38
+export SHRINK_UM ?= 105.84
 export MARGIN_X_UM = 4.80
 export MARGIN_Y_UM = 7.56
 ifeq ($(FLOW_VARIANT),shrink)
@@ -63,7 +66,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

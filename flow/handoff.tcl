@@ -20,7 +20,7 @@ puts [format "handoff: %s %s setup worst %.6f ns, hold worst %.6f ns" $mode $cor
     [worst_slack -max] [worst_slack -min]]
 
 # Write the timing model
-write_timing_model -library_name moresca_trk_${mode}_$corner -cell_name moresca_trk $::env(LIB)
+write_timing_model -library_name $::env(CELL)_${mode}_$corner -cell_name $::env(CELL) $::env(LIB)
 
 # Give the cell the area of its outline
 # The model sums the areas of the instances, fill included, where the chip

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Cell count and area of a flat synthesized netlist, by lane, lane unit and shared block.
 
-Tie cells are left out of the counts.
+Tie cells are left out of the counts. The three-lane wrapper's instance prefix is
+taken off, so both designs are counted by the same blocks.
 """
 
 import argparse
@@ -32,7 +33,7 @@ def liberty_areas(paths):
 
 def group_of(name):
     """The lane and its unit, or the top-level block of the shared part."""
-    name = name.lstrip("\\")
+    name = re.sub(r"^u_trk[./]", "", name.lstrip("\\"))
     found = LANE.search(name)
     if found:
         unit = found.group(2) if found.group(2) and not re.match(r"_\d+_$", found.group(2)) else "lane"

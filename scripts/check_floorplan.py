@@ -15,6 +15,9 @@ QUEUE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SAMPLE_GAP = 370.0
 STRIP = 191.34
 TOLERANCE = 0.01
+COLUMN_SHARE = 85.0
+LANE = re.compile(r"lane[^0-9.]*\[?([0-9]+)\\?\]?\.u_lane")
+PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
 SIDES = [("north", "Metal4", r"smp_"), ("south", "Metal4", r"est_"),
          ("west", "Metal3", r"(dsc|sym)_"),
          ("east", "Metal3", r"(p\w+|clk|rst_n|test_mode|scan_\w+)(\[\d+\])?$")]
@@ -151,6 +154,40 @@ def pins(layout, settings, found, checks):
     print("check: %d signal pins checked, west and east held to y %.2f to %.2f" % (placed, kept_bottom, kept_top))
 
 
+def columns(layout, settings, sizes, checks):
+    core, halo = settings["core"], settings["halo"]
+    lanes = sum(1 for m, *_ in layout.components.values() if m == SYMBOLS)
+    if lanes == 0:
+        checks.expect(False, "no symbol SRAM, so the lane columns are unknown")
+        return
+    column = (core[2] - core[0]) / lanes
+    bottom, top = core[1] + STRIP + halo[1], core[3] - STRIP - halo[1]
+    own = [0.0] * lanes
+    total = [0.0] * lanes
+    band = [0.0] * lanes
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if not master.startswith("sg13g2_") or master.startswith(PHYSICAL):
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        inside = min(int((x - core[0]) // column), lanes - 1)
+        if bottom <= y < top:
+            band[inside] += area
+        found = LANE.search(name)
+        if found and int(found.group(1)) < lanes:
+            lane = int(found.group(1))
+            total[lane] += area
+            own[lane] += area if inside == lane else 0.0
+
+    # Each lane's cells must lie in the column under its ring SRAMs
+    for lane in range(lanes):
+        share = 100.0 * own[lane] / total[lane] if total[lane] else 0.0
+        print("check: lane %d column x %.0f to %.0f um holds %.1f %% of the lane's cell area, band density %.1f %%"
+              % (lane, core[0] + lane * column, core[0] + (lane + 1) * column, share,
+                 100.0 * band[lane] / (column * (top - bottom))))
+        checks.expect(share >= COLUMN_SHARE, "lane %d has only %.1f %% of its cell area in its own column, under %.0f %%"
+                      % (lane, share, COLUMN_SHARE))
+
+
 def layers(layout, settings, checks):
     order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
     checks.expect(settings["min_layer"] in order, "lowest routing layer %s is not Metal1 to Metal5" % settings["min_layer"])
@@ -250,6 +287,7 @@ def main():
     utilization(args, layout, settings, sizes, checks)
     found = macros(layout, settings, sizes, checks, args.legal)
     pins(layout, settings, found, checks)
+    columns(layout, settings, sizes, checks)
     layers(layout, settings, checks)
     chains(layout, settings, args.chains, checks)
     for failure in checks.failures:

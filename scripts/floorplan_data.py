@@ -10,14 +10,22 @@ SCAN_SWAP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_s
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 
-def read_settings(path, variant):
-    """The floorplan settings of config.mk, with the outline of the chosen revision."""
-    settings = {}
+def read_assignments(path, settings):
+    """Collect the first assignment of each variable, following includes as make does."""
     with open(path) as handle:
         for line in handle:
             found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if found:
                 settings.setdefault(found.group(1), found.group(2))
+            included = re.match(r"\s*include\s+.*?(\w+\.mk)\s*$", line)
+            if included:
+                read_assignments(os.path.join(os.path.dirname(path), included.group(1)), settings)
+
+
+def read_settings(path, variant):
+    """The floorplan settings of config.mk, with the outline of the chosen revision."""
+    settings = {}
+    read_assignments(path, settings)
     numbers = {}
     for key in ("CORE_WIDTH_UM", "CORE_HEIGHT_UM", "SHRINK_UM", "MARGIN_X_UM", "MARGIN_Y_UM"):
         numbers[key] = float(settings[key])

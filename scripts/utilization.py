@@ -90,6 +90,17 @@ def report(args, sizes):
             inside = sum(sizes[m][0] * sizes[m][1] for m, x, y in placed if x0 <= x < x1 and bottom <= y < top)
             print("utilization:   lane column %d, x %.0f to %.0f um: %.1f %% of the band between the strips"
                   % (lane, x0, x1, 100.0 * inside / (column * (top - bottom))))
+
+        # Density of the band in bins along x, to show where the whitespace lies
+        if args.bin_um:
+            bins = []
+            x0 = core[0]
+            while x0 < core[2] - 1e-6:
+                x1 = min(x0 + args.bin_um, core[2])
+                inside = sum(sizes[m][0] * sizes[m][1] for m, x, y in placed if x0 <= x < x1 and bottom <= y < top)
+                bins.append("%.0f" % (100.0 * inside / ((x1 - x0) * (top - bottom))))
+                x0 = x1
+            print("utilization:   band density in %.0f um bins from the west, %%: %s" % (args.bin_um, " ".join(bins)))
     return 0
 
 
@@ -102,6 +113,7 @@ def main():
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--variant", default="base", choices=["base", "shrink"])
+    parser.add_argument("--bin-um", type=float, default=200.0, help="bin width of the band density, 0 for none")
     parser.add_argument("defs", nargs="*", help="placed or routed DEF files")
     args = parser.parse_args()
     sizes = floorplan_data.lef_sizes()

@@ -1,6 +1,6 @@
 # Moresca-TRK three-lane derivative sign-off
 
-include = ["signoff/moresca_trk3.limits.toml"]
+include = ["signoff/moresca_trk3.limits.toml", "signoff/moresca_trk3_power.toml"]
 design = "designs/moresca_trk3.json"
 patience = 3
 

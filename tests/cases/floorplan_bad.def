@@ -4,11 +4,13 @@ BUSBITCHARS "[]" ;
 DESIGN moresca_trk ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3465600 941220 ) ;
-COMPONENTS 4 ;
+COMPONENTS 6 ;
     - g_lane[0].u_lane.u_ring.g_side[0].u_sram.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 158880 742320 ) FS ;
     - g_lane[0].u_lane.u_symbols.u_sram.u_macro RM_IHPSG13_1P_512x16_c2_bm_bist + FIXED ( 1600000 7560 ) FS ;
     - u_dispatch.u_seed_queue.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 4800 7560 ) FS ;
     - flop_a sg13g2_sdfrbpq_1 + PLACED ( 300000 160000 ) N ;
+    - g_lane[1].u_lane.u_symbols.u_sram.u_macro RM_IHPSG13_1P_512x16_c2_bm_bist + FIXED ( 2400000 7560 ) FS ;
+    - g_lane[0].u_lane.u_loop.stray sg13g2_inv_1 + PLACED ( 2500000 400000 ) N ;
 END COMPONENTS
 PINS 5 ;
     - smp_valid + NET smp_valid + DIRECTION INPUT + USE SIGNAL
