@@ -10,9 +10,9 @@ import sys
 SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 
-def without_scan_outputs(text):
+def without_scan_outputs(text, top):
     """The netlist with the scan outputs turned into inner wires, as the reference has them removed."""
-    header = re.search(r"module\s+moresca_trk\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+%s\s*\((.*?)\);" % top, text, re.S)
     ports = [p.strip() for p in header.group(1).split(",") if p.strip() and p.strip() != "scan_out"]
     text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
     text, count = re.subn(r"^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
@@ -24,6 +24,7 @@ def without_scan_outputs(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="moresca_trk")
     parser.add_argument("--dir", required=True, help="the real folder the check runs in, not a link")
     parser.add_argument("--stages", required=True, help="the synthesis run's stage folder")
     parser.add_argument("--threads", type=int, default=8)
@@ -35,7 +36,7 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     with open(os.path.join(inputs, "netlist.v"), "w") as handle:
-        handle.write(without_scan_outputs(text))
+        handle.write(without_scan_outputs(text, args.top))
     stages = os.path.join(inputs, "stages")
     shutil.rmtree(stages, ignore_errors=True)
     shutil.copytree(os.path.realpath(args.stages), stages)
@@ -47,8 +48,8 @@ def main():
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",
         "  - ['in/netlist.v', 'in/reference.v.boxes']",
-        "verilog_design1_top: 'moresca_trk'",
-        "verilog_design2_top: 'moresca_trk'",
+        "verilog_design1_top: '%s'" % args.top,
+        "verilog_design2_top: '%s'" % args.top,
         "liberty_files: [%s]" % ", ".join("'%s'" % path for path in libraries),
         "mode: replace",
         "golden_x: free",
