@@ -39,7 +39,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
-    signoff-variant release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean
+    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean
 
 all: place
 
@@ -149,9 +149,9 @@ clocks:
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
 	    ODB=$(RESULTS)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
-	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log 2>&1; \
-	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log; \
-	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(VARIANT)_$$corner.log || exit 1; \
+	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(REVISION)_$$corner.log 2>&1; \
+	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
+	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
 
 # The clock check must reject an SRAM lead outside a window that no SRAM meets
@@ -185,6 +185,7 @@ pin-identity-fails:
 HANDOFF = $(BUILD)/handoff
 REVISION = $(DESIGN)$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 REVISION_LETTER = $(if $(filter shrink%,$(VARIANT)),B,A)
+VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1))
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -208,7 +209,8 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=shrink_eco
 	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF) > $(HANDOFF)/pin_identity_eco.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity_eco.txt; exit $$status
-	@echo "handoff: views of both revisions, before and after the ECO, written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views DESIGN=moresca_trk3 VARIANT=base
+	@echo "handoff: views of both revisions, before and after the ECO, and of the three-lane derivative, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -226,9 +228,9 @@ $(VIEWS)/arrivals_$(1)_$(2).txt: $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitic
 	@mkdir -p $(VIEWS) $(HANDOFF)/logs
 	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
 	    SDC=$(CURDIR)/constraints/moresca_trk_$(1).sdc CORNER=$(2) OUT=$$@ \
-	    $(LAYOUT_TCL) flow/port_arrivals.tcl > $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log; rm -f $$@; exit 1; }
-	grep '^port_arrivals:' $(HANDOFF)/logs/$(VARIANT)_arrivals_$(1)_$(2).log
+	    $(LAYOUT_TCL) flow/port_arrivals.tcl > $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log; rm -f $$@; exit 1; }
+	grep '^port_arrivals:' $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRIVALS_RULE,$(mode),$(corner)))))
 
@@ -236,7 +238,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRI
 define STANDALONE_RULE
 $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
-	    "revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)" \
+	    "$(VIEW_LABEL)" \
 	    $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call STANDALONE_RULE,$(mode),$(corner)))))
@@ -251,9 +253,9 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(addprefix 
 	    SDC=$(CURDIR)/$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc MODE=$(1) CORNER=$(2) CELL=$(DESIGN) LIB=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib \
 	    $(if $(filter func_slow,$(1)_$(2)),LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
 	        PINS=$(VIEWS)/$(DESIGN)_pins.txt) \
-	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log; rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).lib; exit 1; }
-	grep '^handoff:' $(HANDOFF)/logs/$(VARIANT)_$(1)_$(2).log
+	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF)/logs/$(REVISION)_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_$(1)_$(2).log; rm -f $(VIEWS)/$(DESIGN)_$(1)_$(2).lib; exit 1; }
+	grep '^handoff:' $(HANDOFF)/logs/$(REVISION)_$(1)_$(2).log
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODEL_RULE,$(mode),$(corner)))))
 
@@ -261,7 +263,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODE
 $(VIEWS)/slack_check.txt: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib)) \
     $(SIGNOFF_OUT)/report.json scripts/compare_slack.py
 	python3 scripts/compare_slack.py $(SIGNOFF_OUT)/report.json \
-	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/logs/$(VARIANT)_$(mode)_$(corner).log)) \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/logs/$(REVISION)_$(mode)_$(corner).log)) \
 	    > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # Copy layout and the sign-off extraction of each corner
@@ -275,35 +277,51 @@ $(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).def flow/write_odb.tcl
 	@mkdir -p $(HANDOFF)/logs
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" DEF=$< OUT=$@ \
-	    openroad -no_splash -exit flow/write_odb.tcl > $(HANDOFF)/logs/$(VARIANT)_odb.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(VARIANT)_odb.log; rm -f $@; exit 1; }
-	grep '^write_odb:' $(HANDOFF)/logs/$(VARIANT)_odb.log
+	    openroad -no_splash -exit flow/write_odb.tcl > $(HANDOFF)/logs/$(REVISION)_odb.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_odb.log; rm -f $@; exit 1; }
+	grep '^write_odb:' $(HANDOFF)/logs/$(REVISION)_odb.log
 
 # Early sign-off on the placed design
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def
 
 # Equivalence of the placed netlist with the RTL, run in the real folder behind build/
+EQUIV_DIR = $(BUILD)/equiv/$(DESIGN)
 equiv:
-	@mkdir -p $(BUILD)/equiv/in
-	$(EQUIV_REFERENCE) $(BUILD)/equiv/in/reference.v $(RTL_FILES) > $(BUILD)/equiv/reference.log 2>&1 \
-	    || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
-	$(EQUIV_JOB) --netlist $(RESULTS)/3_3_place_gp.v --dir $(BUILD)/equiv --stages $(BUILD)/synth/stages \
+	@mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	$(EQUIV_JOB) --netlist $(RESULTS)/3_3_place_gp.v --top $(DESIGN) --dir $(EQUIV_DIR) --stages $(SYNTH_DIR)/stages \
 	    --threads $(THREADS)
-	cd "$$(realpath $(BUILD)/equiv)" && $(EQUIVALENCE) job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) job.yaml
 
 bench:
 	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
 
-# Full sign-off of both revisions, each with the checks that sign-off does not
-# make, then the checks that span both, then the same for both revisions after
-# the ECO. Revision B's frozen table reads revision A's layout, so revision A
-# goes first, and each ECO starts from its revision's routed database.
+# Sign-off of every release. Release 1.1 starts from release 1.0's routed
+# databases, so those two run in turn, and the three-lane derivative runs
+# beside them with its log in $(BUILD)/logs.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(REVISION).toml
-OWN_CHECKS = check-floorplan utilization clocks scan-shift
+OWN_CHECKS = check-floorplan utilization clocks scan-shift $(if $(filter moresca_trk3,$(DESIGN)),fourstate)
 signoff:
+	$(MAKE) --no-print-directory eco-sources
+	@start=$$SECONDS; mkdir -p $(BUILD)/logs; \
+	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=6 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=8 || failed="$$failed 1.0"; \
+	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=8 || failed="$$failed 1.1"; \
+	wait $$derivative || failed="$$failed 1.2"; \
+	cat $(BUILD)/logs/signoff-1.2.log; \
+	echo "signoff: releases 1.0, 1.1 and 1.2 took $$(( (SECONDS - start) / 60 )) min"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed releases:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off runs and own checks of every release finished"
+
+# Release 1.0: both revisions, each with the checks that sign-off does not
+# make, then the checks that span both. Revision B's frozen table reads
+# revision A's layout, so revision A goes first.
+signoff-1.0:
 	@failed=""; \
 	for variant in base shrink; do \
 	    $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
@@ -312,13 +330,25 @@ signoff:
 	    echo "own check: $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi
+
+# Release 1.1: the ECO of both revisions, each from its release 1.0 database
+signoff-1.1:
+	@failed=""; \
 	for variant in base_eco shrink_eco; do \
 	    $(MAKE) --no-print-directory eco-signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
 	done; \
 	echo "own check: eco-pin-identity"; \
 	$(MAKE) --no-print-directory eco-pin-identity || failed="$$failed eco-pin-identity"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs and own checks of both revisions, before and after the ECO, finished"
+	if [ -n "$$failed" ]; then echo "signoff-1.1: failed:$$failed"; exit 1; fi
+
+# Release 1.2: the three-lane derivative
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff-variant DESIGN=moresca_trk3
+
+# Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
+release-defs:
+	md5sum -c runs/release_defs.md5
 
 # The sign-off run of one revision, then its own checks: CHECKS, MAKE_ARGUMENTS
 define signoff_and_checks
@@ -404,9 +434,11 @@ eco-signoff-variant: eco-variant $(RELEASE_VIEWS)/moresca_trk.odb
 eco-pin-identity:
 	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF)
 
-# Release: both revisions with the release bars, the own checks and the hand-off
+# Release: every release with the release bars, the own checks, the rebuilt
+# layouts of releases 1.0 and 1.1 against their release runs, and the hand-off
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
 
 ci:
