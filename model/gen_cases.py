@@ -442,8 +442,9 @@ def case_edges(rng, lanes):
             good_packet(rng, 1, 0x0805, sf_code=2, symbols=40, amplitude_seed=0x6B2D)]
     specs += loud
     built += build_packets(loud, coupling, rng)
+    # Cut lane 2's first run after 3 of its 20 words, a shorter cut than lane 0's
     if lanes > 2:
-        specs += [good_packet(rng, 2, 0x0900, sf_code=0, symbols=320), good_packet(rng, 2, 0x0901)]
+        specs += [good_packet(rng, 2, 0x0900, sf_code=0, symbols=320, sent_words=3), good_packet(rng, 2, 0x0901)]
         built += build_packets(specs[-2:], coupling, rng)
     first = built[0]
     first.declared_beats = (128 * (first.subblocks - 1) + int(first.packet.delay) + 70) // 4
