@@ -38,7 +38,7 @@ POWER_SOURCES = signoff/$(DESIGN)$(if $(filter shrink,$(VARIANT)),_shrink)_power
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
-    utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture early equiv bench signoff \
+    utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
     signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean
 
 all: place
@@ -143,6 +143,11 @@ utilization:
 picture:
 	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT).png \
 	    klayout -zz -r scripts/layout_picture.py
+
+# Placement picture with each lane's cells in their own colour
+lane-picture:
+	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT)_lanes.png \
+	    klayout -zz -r scripts/lane_picture.py
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed design
 clocks:
@@ -369,6 +374,7 @@ signoff-variant: final
 ECO_PATCHES = eco/zero_prompt_rtl.patch eco/zero_prompt_bench.patch
 ECO_REGISTERS = eco/zero_prompt_registers.txt
 ECO_DESIGN = eco/design.json
+FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 RELEASE_VARIANT = $(patsubst %_eco,%,$(VARIANT))
 RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(RELEASE_VARIANT)
@@ -377,7 +383,7 @@ ECO_REPORT = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(VARIANT)/6_eco.rpt
 ECO_FROZEN = signoff/$(REVISION)_frozen.toml
 
 eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v tests/cases/*/*.hex)
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(FROZEN_RTL) $(wildcard tb/*.sv tb/cells/*.v tests/cases/*/*.hex tests/cases/*/*/*.hex)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
