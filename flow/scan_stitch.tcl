@@ -129,15 +129,29 @@ proc split_runs {runs chains} {
     set strips {}
     set strip {}
     set filled 0
+    set deferred {}
     foreach entry $placed {
+        # Hold back a run that would take the strip past its share, so the
+        # chains of a clock stay within one flip-flop of each other
+        set quota [expr {int(ceil($target * ([llength $strips] + 1) - 1e-9))}]
+        set length [llength [lindex $entry 2]]
+        if {$length > 1 && $filled + $length > $quota && [llength $strips] < $chains - 1} {
+            lappend deferred $entry
+            continue
+        }
         lappend strip $entry
-        incr filled [llength [lindex $entry 2]]
+        incr filled $length
         if {$filled >= $target * ([llength $strips] + 1) && [llength $strips] < $chains - 1} {
             lappend strips $strip
             set strip {}
+            foreach held $deferred {
+                lappend strip $held
+                incr filled [llength [lindex $held 2]]
+            }
+            set deferred {}
         }
     }
-    lappend strips $strip
+    lappend strips [concat $strip $deferred]
     set ordered {}
     foreach strip $strips {
         # Snake through the strip in bands of 20 um

@@ -214,7 +214,7 @@ def chains(layout, settings, report, checks):
     for clock, lengths in sorted(domains.items()):
         spread = max(lengths) - min(lengths)
         print("check: %d chains on %s, %d to %d flip-flops" % (len(lengths), clock, min(lengths), max(lengths)))
-        checks.expect(spread <= max(8, 0.03 * max(lengths)), "chains on %s are unbalanced (%d to %d)"
+        checks.expect(spread <= 1, "chains on %s are unbalanced (%d to %d)"
                       % (clock, min(lengths), max(lengths)))
 
     # Trace each chain through the placed netlist
