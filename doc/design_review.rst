@@ -6,11 +6,14 @@ written. Each row below is a failing case worked through the plan, with
 its severity, the fix that the plan and the interface specification now
 carry, and the run that covers it. Rows 13 to 16 come from a second review
 of the revised plan. They were found by reading, and each is settled in the
-interface specification.
+interface specification. Rows 17 to 20 are the points of the three-lane
+derivative, found by reading its plan against the two-lane block.
 
 Testbench runs are named by their test name. Flow runs record their
-figures in ``runs/``. The cases were found and fixed on paper, and none of
-the covering runs had been made when this table was written.
+figures in ``runs/``. Rows 1 to 16 were found and fixed on paper, and
+none of their covering runs had been made when they were written. The
+covering runs of rows 17 to 20 are those of release 1.2 (run record
+Three-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +194,47 @@ the covering runs had been made when this table was written.
      - The window header carries its length in beats. Samples outside the
        window read as zero, so the lane does not wait for them.
      - Testbench run edges.
+   * - 17
+     - The three-lane derivative wraps the block in an instance ``u_trk``,
+       so every instance path moves. Settings that name instances, such as
+       the crossings, would match nothing at the derivative's level.
+     - high
+     - The derivative has its own sign-off configuration with every
+       instance name under ``u_trk``, and the two-lane settings stay as
+       they are.
+     - The crossings, constrained and exceptions checks of the
+       derivative's whole sign-off run.
+   * - 18
+     - Cases written for two lanes take tag 2 as a lane that is not built.
+       On three lanes those beats reach lane 2, and tag 3 goes untested.
+     - high
+     - The three-lane cases are generated with the model's lane count of
+       three, carry traffic for all three lanes, and drop and count tag 3
+       as the unbuilt lane. The generator checks the promised counts,
+       lane 2's registers included, and fails for a lane count that it has
+       no table for.
+     - Testbench runs descriptors and edges on the three-lane cases, and
+       the model's self-test.
+   * - 19
+     - Gate simulation and mutants repeat every bench run many times, so
+       three lanes' longer traffic could take the bench past its run count
+       and time.
+     - medium
+     - Twelve runs, with the three-lane checks folded into the existing
+       ones, each timed on the three-lane RTL first.
+     - The derivative's bench check: twelve runs in 22.8 s together.
+   * - 20
+     - The chip-rate figure comes from the period between sub-blocks of one
+       packet, so it leaves out packet starts and the waits at the shared
+       sample port, seed queue and record queue, and it can overstate what
+       three lanes deliver.
+     - medium
+     - The sustained workload also measures the delivered multiple over
+       every record of the interval in which every lane has work (interface
+       specification, section Delivered throughput), against the goal of
+       38.0.
+     - Testbench run workload on the three-lane cases, and the goal of the
+       derivative's sign-off run.
 
 The review also checked these parts of the plan and found them sound:
 

@@ -376,3 +376,68 @@ check fails. The log of each session is in ``build/handoff/logs/``. The
 sign-off configurations are ``signoff/moresca_trk.toml`` and
 ``signoff/moresca_trk_shrink.toml`` in the repository, and sign-off writes
 its report for each to ``build/signoff/``.
+
+Three-lane derivative
+---------------------
+
+``moresca_trk3`` is a block of its own, with release 1.1's function and
+three lanes, for a chip that needs about 38 times the chip rate instead of
+26. Its cell name, views and outline differ from ``moresca_trk``, so it is
+not a drop-in replacement for either revision. It has one outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Core
+     - Utilization
+     - Aspect ratio
+   * - 4,018.56 x 1,020.60 µm
+     - 4,008.96 x 1,005.48 µm
+     - 48.00%
+     - 3.99:1
+
+The ports are those of the two-lane block, except that ``smp_ready``,
+``dsc_ready`` and ``sym_ready`` are 3 bits wide, so it has 339 signal
+pins. They sit on the same edges, layers and pitches, every pin on its
+track, in the order that the table under Pins gives. Tag 3 names the lane
+that is not built. Clocks, resets, test and power are connected as for
+the two-lane block.
+
+.. list-table:: Pin centres of the derivative, from the south-west corner
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Range (µm)
+   * - North (samples)
+     - 71
+     - Metal4
+     - x 1,942.08 to 2,076.48
+   * - South (estimates)
+     - 67
+     - Metal4
+     - x 1,263.36 to 1,390.08
+   * - West (symbols and descriptors)
+     - 78
+     - Metal3
+     - y 445.62 to 574.98
+   * - East (scan and test)
+     - 34
+     - Metal3
+     - y 557.34 to 612.78
+   * - East (clocks and resets)
+     - 4
+     - Metal3
+     - y 550.62 to 555.66
+   * - East (APB)
+     - 85
+     - Metal3
+     - y 407.82 to 548.94
+
+``make handoff`` writes its views to ``build/handoff/moresca_trk3/``, in
+the form of the two-lane block's and with file names that begin with
+``moresca_trk3``. The stand-alone constraints, the slack check, the
+pin table and the database are made in the same way. The sign-off
+configuration is ``signoff/moresca_trk3.toml``.

@@ -635,3 +635,119 @@ cones by these in each routed database. Every other cell keeps its place,
 and the clock tree, pins and outline stay as they are. The new cones sit
 in the rows that the old ones free, next to their lane's loop engine, and
 take about 0.3% more cells than release 1.0 (run record Release 1.1).
+
+Three-lane derivative
+---------------------
+
+The derivative ``moresca_trk3`` is release 1.1's RTL with three lanes, the
+plan's lane count, as a block of its own beside the two-lane one. Its top
+is a wrapper around ``moresca_trk`` with ``NUM_LANES`` = 3, so every
+instance path starts with ``u_trk``, and its sign-off settings name the
+crossings under that prefix. It has one outline and no shrunk revision.
+Grid, clocking, scan and hold margins are those of the two-lane block, so
+the sections above hold for it with three lane columns.
+
+.. list-table:: Cells of the three-lane RTL, from ``make synth DESIGN=moresca_trk3``
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flip-flops
+     - Area (µm²)
+   * - Lane 0
+     - 17,885
+     - 2,645
+     - 271,116
+   * - Lane 1
+     - 17,875
+     - 2,645
+     - 270,887
+   * - Lane 2
+     - 17,939
+     - 2,645
+     - 271,181
+   * - Shared units
+     - 7,528
+     - 2,512
+     - 169,058
+   * - Total
+     - 61,227
+     - 10,447
+     - 982,242
+
+This is 2.0% more than the three-lane count of the first synthesis
+(60,027), and the shared units are within 7 cells of it. The lanes grew
+by about 400 cells each: 260 of them came with the RTL changes up to the
+freeze, which the two-lane lanes show as well (17,755 against 17,495),
+and about 40 with release 1.1's change of the loop engine. The outline is
+therefore set from this count.
+
+.. list-table:: Main sizes of the three-lane outline
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard-cell area
+     - scan netlist of the three-lane RTL
+     - 1,134,281 µm²
+   * - Macro area
+     - 6 x 416.64 x 191.34 + 3 x 236.80 x 191.34 + 2 x 784.48 x 118.78 µm²
+     - 800,608 µm²
+   * - Core area
+     - (1,134,281 + 800,608) / 0.48
+     - 4.031 mm²
+   * - Core outline
+     - 266 rows of 3.78 µm at about 4:1
+     - 4,008.96 x 1,005.48 µm (3.99:1)
+   * - Die
+     - core with 4.80 µm and 7.56 µm margins
+     - 4,018.56 x 1,020.60 µm
+   * - Lane column
+     - 4,008.96 / 3
+     - 1,336.3 µm
+   * - Band between the strips
+     - 1,005.48 - 2 x 231.34
+     - 542.8 µm
+   * - North strip
+     - 6 x 416.64 + 2 x 10.08 + 370.56 µm centre gap
+     - 2,890 µm of 4,009
+   * - South strip
+     - 2 x 784.48 + 3 x 236.80 µm
+     - 2,279 µm of 4,009
+   * - Placement density
+     - 39.4% of the free rows at placement, plus about 4 points of repair
+       and clock tree
+     - 0.45
+
+``scripts/utilization.py --outline --shrunk 0`` derives the outline from
+the three-lane scan netlist, and the settings are in ``flow/moresca_trk3.mk``,
+which includes the two-lane settings for everything else.
+
+The regions follow the data flow as for two lanes. Lane 0's ring pair
+sits above the middle of the west column and lane 2's above the east
+column. Lane 1 is the middle lane, so its two ring SRAMs stand on either
+side of the 370 µm sample gap at the die centre, above its own column. In
+the south strip the seed queue is at the west end below dispatch and the
+record queue at the centre, with the estimate pins in the gap west of it.
+Each symbol SRAM lies under its own column; lane 1's is moved east of the
+record queue, still inside column 1. The router's spine has a register
+stage at each of the two column boundaries. APB, clock, reset and test
+pins are at the east end.
+
+The 10,447 flip-flops give 15 scan chains of 691 or 692 on ``clk`` and one
+of 74 on ``pclk``, so a load takes about 27.7 µs at 25 MHz. The stitching
+holds back a synchronizer's run of registers when it would take a chain
+past its share, which keeps the chains of a clock within one flip-flop of
+each other.
+
+The placement density is set from the utilization. In the free rows
+between the halos the cells take 39.4% at global placement and about 42%
+after repair and the clock tree. With the two-lane block's density of 0.60
+the placer packs the middle of the band to 55 to 60% and leaves the two
+ends nearly empty (3% and 14% in the two west 200 µm bins and 7% in the
+east one of a trial placement), away from the pins of dispatch and the
+APB block. At 0.45 the band holds 39 to 46% in every whole 200 µm bin
+after routing, and each lane keeps 95% or more of its cell area in its
+own column. The run record Three-lane
+derivative gives the trial placements and the slack of each clock.
