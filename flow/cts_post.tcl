@@ -41,6 +41,33 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
     set name [get_full_name $macro]
     set clock_pin [get_pins -of_objects $macro -filter "name == A_CLK"]
     set neighbours [sram_neighbours $macro]
+    # An SRAM that leads its latest register by less than 0.15 ns trails the
+    # earliest ones once the registers spread after routing. Its clock pin then
+    # moves one tree level up at a time, to the input net of the buffer that
+    # drives it, and a buffer left with no load is removed.
+    for {set raised 0} {$raised < 3} {incr raised} {
+        set lead [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
+        if {$lead >= 0.15} break
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set buffer [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $buffer ref_name]]} break
+        set db_buffer [$block findInst [get_full_name $buffer]]
+        set old_net [[$db_buffer findITerm X] getNet]
+        set upper_net [[$db_buffer findITerm A] getNet]
+        set iterm [[$block findInst $name] findITerm A_CLK]
+        $iterm disconnect
+        $iterm connect $upper_net
+        if {[llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy $db_buffer
+            odb::dbNet_destroy $old_net
+        }
+        estimate_parasitics -placement
+    }
+    if {$raised > 0} {
+        puts [format "clocks: SRAM %s clock raised %d tree levels, now leads its registers by %.3f ns" $name $raised \
+            [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]]
+    }
     for {set added 0} {$added < 8} {incr added} {
         set lead [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
         if {$lead <= 0.4} break

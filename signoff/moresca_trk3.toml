@@ -86,4 +86,4 @@ reason = "held without reset while the acknowledge is up; the APB side loads it 
 
 [power]
 mode = "func"
-workload = "test=workload,case=three_lanes/sustained"
+workload = "+test=workload +case=three_lanes/sustained"
