@@ -441,7 +441,11 @@ The tree builder balances the SRAMs' internal clock latency, which left
 the two queue SRAMs about 0.7 ns ahead of their registers at the slow
 corner. After the tree, and before timing repair, the flow measures each
 SRAM's lead over the registers that feed it or read it and adds buffers
-ahead of its clock pin while the lead exceeds 0.4 ns. ``make clocks``
+ahead of its clock pin while the lead exceeds 0.4 ns. An SRAM that leads
+its latest register by less than 0.15 ns would trail the earliest ones
+once the registers spread after routing, so its clock pin moves up the
+tree, one buffer level at a time, to the net that feeds its leaf buffer
+(only the three-lane derivative has such an SRAM). ``make clocks``
 checks the lead of every SRAM and the spread of the port registers on the
 routed layout, at each corner.
 Placing the capture registers beyond the 40 µm halo, within 60 µm of the
@@ -734,6 +738,12 @@ Each symbol SRAM lies under its own column; lane 1's is moved east of the
 record queue, still inside column 1. The router's spine has a register
 stage at each of the two column boundaries. APB, clock, reset and test
 pins are at the east end.
+
+The tree gave lane 1's symbol SRAM, which stands apart from its column's
+registers, a leaf buffer of its own, so its clock arrived 10 ps after the
+earliest of its registers at the slow corner of the routed layout. The
+flow now raises such a clock one tree level (section SRAM timing above),
+which puts it 0.13 to 0.21 ns ahead of its registers.
 
 The 10,447 flip-flops give 15 scan chains of 691 or 692 on ``clk`` and one
 of 74 on ``pclk``, so a load takes about 27.7 µs at 25 MHz. The stitching

@@ -18,6 +18,26 @@ moresca_trk,setup_slack_ns,0.91705
 moresca_trk,synth_cells,40548
 moresca_trk,timed_endpoints,48953
 moresca_trk,wire_length_um,2.63281e+06
+moresca_trk3,bench_chip_rate_multiple,39.13
+moresca_trk3,bench_delivered_chip_rate_multiple,39.05
+moresca_trk3,bench_lanes,3
+moresca_trk3,bench_subblock_cycles,157
+moresca_trk3,bench_turnaround_cycles,28
+moresca_trk3,cell_area_um2,1.22099e+06
+moresca_trk3,core_area_um2,4.03093e+06
+moresca_trk3,core_aspect_ratio,3.98711
+moresca_trk3,die_area_um2,4.10134e+06
+moresca_trk3,excepted_endpoints,21574
+moresca_trk3,exceptions,15
+moresca_trk3,hold_slack_ns,0.024323
+moresca_trk3,lane_chip_rate_multiple,13.0433
+moresca_trk3,max_delays_ns,8
+moresca_trk3,period_ns,8.138
+moresca_trk3,power_mw,87.2266
+moresca_trk3,setup_slack_ns,0.817737
+moresca_trk3,synth_cells,61229
+moresca_trk3,timed_endpoints,73513
+moresca_trk3,wire_length_um,4.11472e+06
 moresca_trk_eco,bench_chip_rate_multiple,26.14
 moresca_trk_eco,bench_lanes,2
 moresca_trk_eco,bench_subblock_cycles,156.68
