@@ -105,6 +105,33 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - same layouts
+   * - Three-lane derivative, ``make signoff`` from a clean checkout
+       (d2fbae4)
+     - GDS and sign-off, FAIL on ``power`` and ``ir`` (workload not
+       matched); own check ``clocks`` FAIL (an SRAM 10 ps late)
+     - +0.818 (slow, func)
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 61,229 cells, 4,030,929 core
+   * - Three-lane derivative, recorded sign-off (5fdab47)
+     - GDS, sign-off and own checks, SIGNOFF PASS
+     - +0.818 (slow, func)
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0
+     - 61,229 cells, 4,030,929 core
+   * - Release 1.2, ``make release`` from a clean checkout (a702ace)
+     - GDS, sign-off of all five layouts with the release bars, own
+       checks, rebuilt DEFs and hand-off, SIGNOFF PASS for each
+     - +0.818 (derivative), +0.917, +1.009, +0.641, +0.824
+     - 0
+     - +0.024 (derivative), +0.049, +0.050, +0.050, +0.050
+     - 0
+     - 0
+     - same layouts as the recorded runs
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
