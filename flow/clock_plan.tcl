@@ -77,3 +77,8 @@ proc arrivals {pins} {
     }
     return $values
 }
+
+# Return how far an SRAM's clock pin leads the latest of the given register clock pins
+proc sram_lead {neighbours clock_pin} {
+    return [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
+}

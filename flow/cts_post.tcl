@@ -46,7 +46,7 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
     # moves one tree level up at a time, to the input net of the buffer that
     # drives it, and a buffer left with no load is removed.
     for {set raised 0} {$raised < 3} {incr raised} {
-        set lead [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
+        set lead [sram_lead $neighbours $clock_pin]
         if {$lead >= 0.15} break
         set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
         if {[llength $driver] != 1} break
@@ -66,10 +66,10 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
     }
     if {$raised > 0} {
         puts [format "clocks: SRAM %s clock raised %d tree levels, now leads its registers by %.3f ns" $name $raised \
-            [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]]
+            [sram_lead $neighbours $clock_pin]]
     }
     for {set added 0} {$added < 8} {incr added} {
-        set lead [expr {[lindex [spread [arrivals $neighbours]] 2] - [arrivals $clock_pin]}]
+        set lead [sram_lead $neighbours $clock_pin]
         if {$lead <= 0.4} break
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
             -buffer_name sram_clock_delay -net_name sram_clock_delay
