@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--stages", required=True, help="the synthesis run's stage folder")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--clock-gates", action="store_true", help="the netlist has inferred clock gates")
     args = parser.parse_args()
     work = os.path.realpath(args.dir)
     inputs = os.path.join(work, "in")
@@ -58,6 +59,7 @@ def main():
         "constants: {scan_en: 0}",
         "control_rule: off",
         "hints: ['in/stages']",
+    ] + (["clock_gates: as_enables"] if args.clock_gates else []) + [
         "threads: %d" % args.threads,
         "budget_wall_s: %d" % args.wall,
         "report_json: report.json",

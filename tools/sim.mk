@@ -7,7 +7,8 @@ SIM_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              tb/cells/sg13g2_slgcp_1.v
 
-# The two-lane block, or with DESIGN=moresca_trk3 the three-lane derivative on release 1.1's sources
+# The two-lane block, its low-power revision (VARIANT lp or lp_shrink) on release 1.1's sources, or with
+# DESIGN=moresca_trk3 the three-lane derivative on the same sources
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk3.json"))["files"]))')
@@ -16,6 +17,13 @@ SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE = -DMORESCA_TRK3
 SIM_BUILD = build/sim/moresca_trk3
 BENCH_RUN ?= +test=edges +case=three_lanes/edges
+else ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp.json"))["files"]))')
+SIM_SOURCES = $(BUILD)/eco/src/patched
+SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
+SIM_TOP_DEFINE =
+SIM_BUILD = build/sim/lp
+BENCH_RUN ?= +test=edges +case=edges
 else
 SIM_RTL = $(sort $(wildcard rtl/*.v))
 SIM_SOURCES =
@@ -65,7 +73,7 @@ SCAN_SHIFT_BUILD = build/scan_shift/moresca_trk3
 else
 NETLIST ?= $(RESULTS)/6_final.v
 CHAINS ?= $(REPORTS)/scan_chains.rpt
-SCAN_SHIFT_BUILD = build/scan_shift
+SCAN_SHIFT_BUILD = build/scan_shift/$(VARIANT)
 endif
 SCAN_SHIFT_MODELS = $(SIM_CELL_DIR)/sg13g2_udp.v $(SIM_CELL_DIR)/sg13g2_stdcell.v \
                     $(filter-out tb/cells/%,$(SIM_MODELS))
@@ -92,3 +100,21 @@ scan-shift-fails:
 	  grep -q "FAIL: measured length [0-9]* differs from the report's" $(SCAN_SHIFT_BUILD)/bad_report/scan_shift.log && \
 	  grep -q "SCAN SHIFT FAIL" $(SCAN_SHIFT_BUILD)/bad_report/scan_shift.log
 	@echo "scan-shift-fails: the wrong chain length was rejected"
+
+# Clock gate enable share of the low-power netlist in the sustained workload
+ENABLE_SHARE_NETLIST ?= $(BUILD)/lp/synth/moresca_trk.v
+ENABLE_SHARE_BUILD = $(BUILD)/power/enable_share
+
+# The kit's cell file is read as a library, so that the bench's clock gate model stands
+enable-share:
+	@mkdir -p $(ENABLE_SHARE_BUILD)
+	@python3 scripts/enable_share.py probe $(ENABLE_SHARE_NETLIST) $(ENABLE_SHARE_BUILD)/probe.sv
+	@echo "gate-level workload run of $(ENABLE_SHARE_NETLIST)"
+	@start=$$SECONDS; timeout 1800 poppy sim -nospecify --threads 4 -DFUNCTIONAL \
+	    $(SIM_CELL_DIR)/sg13g2_udp.v -v $(SIM_CELL_DIR)/sg13g2_stdcell.v $(SIM_MODELS) $(ENABLE_SHARE_NETLIST) \
+	    tb/moresca_trk_tb.sv $(ENABLE_SHARE_BUILD)/probe.sv --top moresca_trk_tb --top enable_probe --seed 1 \
+	    +test=workload +case=sustained +period_ns=8.138 > $(ENABLE_SHARE_BUILD)/sim.log 2>&1; \
+	  status=$$?; grep -v -e '^ENABLE ' -e 'has no time unit' $(ENABLE_SHARE_BUILD)/sim.log | tail -n 25; \
+	  echo "gate-level run: $$((SECONDS - start)) s, exit $$status"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ENABLE_SHARE_BUILD)/sim.log
+	@python3 scripts/enable_share.py report $(ENABLE_SHARE_NETLIST) $(ENABLE_SHARE_BUILD)/sim.log

@@ -27,8 +27,13 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ant
     sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
 
 # Keep every register of the source until the outline is frozen
+# Kept registers keep their enable multiplexers, so the low-power build,
+# which gates them, lets constant and equal registers go.
+set gating [info exists ::env(SYNTH_UNGATED)]
 set_register_policy keep
-set_keep_registers
+if {!$gating} {
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Read the RTL, keeping module borders so cells can be counted by module
@@ -39,6 +44,17 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 set_thread_count $threads
+
+# Gate register banks that share an enable, but for the registers listed
+if {$gating} {
+    read_sdc $::env(SYNTH_GATING_SDC)
+    set ungated {}
+    foreach line [split [read [open $::env(SYNTH_UNGATED)]] "\n"] {
+        if {[llength $line]} { lappend ungated [lindex $line 0] }
+    }
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS) \
+        -max_bits $::env(SYNTH_GATE_MAX_BITS) -except $ungated
+}
 synthesize -stages $out_dir/stages
 
 # Write the netlist and reports
@@ -47,3 +63,6 @@ report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_wns > $out_dir/wns.rpt
+if {$gating} {
+    write_hints $out_dir/hints
+}
