@@ -4,12 +4,17 @@ THREADS ?= 8
 VARIANT ?= base
 BUILD := build
 
-# The two-lane block of releases 1.0 and 1.1, or the three-lane derivative
+# The two-lane block of releases 1.0 and 1.1, its low-power revision of
+# release 2.0 (VARIANT lp or lp_shrink), or the three-lane derivative
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
   DESIGN_JSON ?= designs/moresca_trk3.json
   FLOW_CONFIG = flow/moresca_trk3.mk
   SYNTH_DIR = $(BUILD)/trk3/synth
+else ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+  DESIGN_JSON ?= designs/moresca_trk_lp.json
+  FLOW_CONFIG = flow/moresca_trk_lp.mk
+  SYNTH_DIR = $(BUILD)/lp/synth
 else
   DESIGN_JSON ?= design.json
   FLOW_CONFIG = flow/config.mk
@@ -33,13 +38,14 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-POWER_SOURCES = signoff/$(DESIGN)$(if $(filter shrink,$(VARIANT)),_shrink)_power.toml
+POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter shrink lp_shrink,$(VARIANT)),_shrink)_power.toml
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
-    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean
+    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
+    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown
 
 all: place
 
@@ -48,10 +54,24 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_GATING) $(SYNTHESIZE) $(SYNTH_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_report.py $@ > $(SYNTH_DIR)/cells_by_module.rpt
 	cat $(SYNTH_DIR)/cells_by_module.rpt
+
+# Release 2.0 synthesis: release 1.1's RTL with clock gates inferred on every
+# register bank but those that the clock check groups with an SRAM or a port
+LP_UNGATED = $(BUILD)/lp/ungated_registers.txt
+LP_SYNTH_SDC = constraints/moresca_trk_lp_synthesis.sdc
+ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+SYNTH_GATING = SYNTH_UNGATED=$(LP_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
+$(SYNTH_NETLIST): $(LP_UNGATED) $(LP_SYNTH_SDC)
+endif
+$(LP_UNGATED): $(BUILD)/eco/synth/moresca_trk.v flow/ungated_registers.tcl flow/clock_plan.tcl
+	@mkdir -p $(dir $@)
+	NETLIST=$< OUT=$@ $(LAYOUT_TCL) flow/ungated_registers.tcl > $(BUILD)/lp/ungated_registers.log 2>&1 \
+	    || { tail -20 $(BUILD)/lp/ungated_registers.log; exit 1; }
+	grep '^ungated_registers:' $(BUILD)/lp/ungated_registers.log
 
 # The derivative's RTL is release 1.1's patched copy
 $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
@@ -76,6 +96,11 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	@rm -f $@
 $(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl
 	@rm -f $@
+ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+$(RESULTS)/2_1_floorplan.odb: flow/scan_swap_gated.tcl
+$(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
+	@rm -f $@
+endif
 
 # Layout stages
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
@@ -115,10 +140,12 @@ check-placed-fails:
 	grep -q "FAIL SDC: .*no_such_port" $(BUILD)/unmatched_constraint.log
 	@echo "check-placed-fails: the unmatched constraint was rejected"
 
-# Floorplan and scan targets
+# Floorplan and scan targets; a low-power revision keeps release 1.1's outline
+DROP_IN_DEF = $(if $(filter lp,$(VARIANT)),$(BASE_ECO_DEF),$(if $(filter lp_shrink,$(VARIANT)),$(SHRINK_ECO_DEF)))
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config $(FLOW_CONFIG) \
-	    --variant $(VARIANT) --netlist $(SYNTH_NETLIST) --chains $(REPORTS)/scan_chains.rpt
+	    --variant $(VARIANT) --netlist $(SYNTH_NETLIST) --chains $(REPORTS)/scan_chains.rpt \
+	    $(if $(DROP_IN_DEF),--drop-in $(DROP_IN_DEF))
 
 # The check must reject a floorplan with known faults, each by its own message
 check-floorplan-fails:
@@ -133,6 +160,12 @@ check-floorplan-fails:
 	grep -q "chains on clk are unbalanced" $(BUILD)/floorplan_bad.log
 	grep -q "has no 40 um placement keep-out" $(BUILD)/floorplan_bad.log
 	grep -q "lane 0 has only 0.0 % of its cell area in its own column" $(BUILD)/floorplan_bad.log
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/moresca_trk_lp.mk \
+	    --variant lp --netlist tests/cases/floorplan_bad.v --chains tests/cases/floorplan_bad_chains.rpt \
+	    --drop-in tests/cases/dropin_reference.def > $(BUILD)/floorplan_bad_dropin.log; test $$? -eq 1
+	grep -q "die .* differs from the replaced layout's" $(BUILD)/floorplan_bad_dropin.log
+	grep -q "rows span None" $(BUILD)/floorplan_bad_dropin.log
+	grep -q "reported only" $(BUILD)/floorplan_bad_dropin.log
 	@echo "check-floorplan-fails: the faulty floorplan was rejected on each fault"
 
 utilization:
@@ -149,7 +182,9 @@ lane-picture:
 	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT)_lanes.png \
 	    klayout -zz -r scripts/lane_picture.py
 
-# Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed design
+# Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
+# design; a low-power revision's port-register insertion against release 1.1's
+INSERTION_REFERENCE = $(if $(filter lp,$(VARIANT)),base_eco,$(if $(filter lp_shrink,$(VARIANT)),shrink_eco))
 clocks:
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
@@ -158,6 +193,23 @@ clocks:
 	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
 	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
+ifneq ($(INSERTION_REFERENCE),)
+	for corner in slow fast; do \
+	    ODB=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(INSERTION_REFERENCE)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) \
+	        SPEF=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(INSERTION_REFERENCE)/6_final.spef CORNER=$$corner \
+	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(INSERTION_REFERENCE)_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/clock_insertion.py --reference $(BUILD)/reports/clocks_$(INSERTION_REFERENCE)_{slow,fast}.log \
+	    --revision $(BUILD)/reports/clocks_$(REVISION)_{slow,fast}.log
+endif
+
+# The insertion comparison must reject a port-register mean moved by 60 ps
+clocks-insertion-fails:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/clock_insertion.py --reference tests/cases/clocks_reference.log --revision tests/cases/clocks_moved.log \
+	    > $(BUILD)/reports/clocks_moved.log; test $$? -eq 1
+	grep -q "FAIL slow clk port registers moved by +0.060 ns" $(BUILD)/reports/clocks_moved.log
+	@echo "clocks-insertion-fails: the moved insertion was rejected"
 
 # The clock check must reject an SRAM lead outside a window that no SRAM meets
 clocks-fails:
@@ -184,13 +236,16 @@ pin-identity-fails:
 	python3 scripts/pin_identity.py $(BASE_DEF) $(BUILD)/reports/pin_moved.def > $(BUILD)/reports/pin_moved.log; \
 	    test $$? -eq 1
 	grep -q "FAIL port dsc_valid moves" $(BUILD)/reports/pin_moved.log
+	python3 scripts/pin_identity.py --same-outline $(SHRINK_DEF) $(BUILD)/reports/pin_moved.def \
+	    > $(BUILD)/reports/pin_moved_same.log; test $$? -eq 1
+	grep -q "FAIL port dsc_valid moves" $(BUILD)/reports/pin_moved_same.log
 	@echo "pin-identity-fails: the moved pin was rejected"
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = $(DESIGN)$(if $(filter shrink%,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
-REVISION_LETTER = $(if $(filter shrink%,$(VARIANT)),B,A)
-VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1))
+REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter shrink% lp_shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION_LETTER = $(if $(filter shrink% lp_shrink,$(VARIANT)),B,A)
+VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)$(if $(filter lp%,$(VARIANT)),$(comma) release 2.0))
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -215,7 +270,11 @@ handoff:
 	python3 scripts/pin_identity.py $(BASE_ECO_DEF) $(SHRINK_ECO_DEF) > $(HANDOFF)/pin_identity_eco.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity_eco.txt; exit $$status
 	$(MAKE) --no-print-directory handoff-views DESIGN=moresca_trk3 VARIANT=base
-	@echo "handoff: views of both revisions, before and after the ECO, and of the three-lane derivative, written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views VARIANT=lp
+	$(MAKE) --no-print-directory handoff-views VARIANT=lp_shrink
+	$(MAKE) --no-print-directory lp-pin-identity > $(HANDOFF)/pin_identity_lp.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_identity_lp.txt; exit $$status
+	@echo "handoff: views of both revisions of releases 1.0, 1.1 and 2.0, and of the three-lane derivative, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -286,17 +345,25 @@ $(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).def flow/write_odb.tcl
 	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_odb.log; rm -f $@; exit 1; }
 	grep '^write_odb:' $(HANDOFF)/logs/$(REVISION)_odb.log
 
+# Power by group, unit and SRAM from the sign-off runs of releases 1.1 and 2.0
+POWER_RUNS ?= $(addprefix $(BUILD)/signoff/,moresca_trk_eco moresca_trk_shrink_eco moresca_trk_lp moresca_trk_lp_shrink)
+POWER_LABELS ?= 1.1-A 1.1-B 2.0-A 2.0-B
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUNS) --labels $(POWER_LABELS)
+
 # Early sign-off on the placed design
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def
 
 # Equivalence of the placed netlist with the RTL, run in the real folder behind build/
-EQUIV_DIR = $(BUILD)/equiv/$(DESIGN)
+# The low-power netlist's hints also say how its clock gates map to enables.
+EQUIV_DIR = $(BUILD)/equiv/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_$(VARIANT))
+EQUIV_HINTS = $(if $(filter lp%,$(VARIANT)),--stages $(SYNTH_DIR)/hints --clock-gates,--stages $(SYNTH_DIR)/stages)
 equiv:
 	@mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REFERENCE) $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	$(EQUIV_JOB) --netlist $(RESULTS)/3_3_place_gp.v --top $(DESIGN) --dir $(EQUIV_DIR) --stages $(SYNTH_DIR)/stages \
+	$(EQUIV_JOB) --netlist $(RESULTS)/3_3_place_gp.v --top $(DESIGN) --dir $(EQUIV_DIR) $(EQUIV_HINTS) \
 	    --threads $(THREADS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) job.yaml
 
@@ -350,6 +417,36 @@ signoff-1.1:
 # Release 1.2: the three-lane derivative
 signoff-1.2:
 	$(MAKE) --no-print-directory signoff-variant DESIGN=moresca_trk3
+
+# Release 2.0: the low-power revision in both outlines, each laid out anew in
+# release 1.1's outline, then the pin tables against release 1.1's and each other
+LP_CHECKS = check-floorplan utilization clocks scan-shift fourstate
+signoff-2.0:
+	@failed=""; \
+	for variant in lp lp_shrink; do \
+	    $(MAKE) --no-print-directory lp-signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	done; \
+	echo "own check: lp-pin-identity"; \
+	$(MAKE) --no-print-directory lp-pin-identity || failed="$$failed lp-pin-identity"; \
+	if [ -n "$$failed" ]; then echo "signoff-2.0: failed:$$failed"; exit 1; fi
+
+# Release 1.1's routed database of the same outline, the start of the frozen comparison
+LP_START_VARIANT = $(if $(filter lp_shrink,$(VARIANT)),shrink_eco,base_eco)
+LP_START = $(HANDOFF)/moresca_trk$(if $(filter lp_shrink,$(VARIANT)),_shrink)_eco/moresca_trk.odb
+ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+$(LP_START): $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(LP_START_VARIANT)/6_final.def
+	$(MAKE) --no-print-directory $@ VARIANT=$(LP_START_VARIANT)
+endif
+
+lp-signoff-variant: final $(LP_START)
+	$(call signoff_and_checks,$(LP_CHECKS))
+
+LP_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp/6_final.def
+LP_SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_shrink/6_final.def
+lp-pin-identity:
+	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_DEF)
+	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_DEF)
+	python3 scripts/pin_identity.py $(LP_DEF) $(LP_SHRINK_DEF)
 
 # Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
 release-defs:

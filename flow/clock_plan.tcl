@@ -60,6 +60,26 @@ proc sram_neighbours {macro} {
     return [register_clock_pins [concat [sequential_drivers $inputs 4] [sequential_loads $outputs 4]]]
 }
 
+# Return the clock pins of the registers at the given data ports, reached
+# through up to 16 cells
+proc port_register_clock_pins {patterns} {
+    set pins {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend pins {*}[sequential_loads $port 16]
+        } else {
+            lappend pins {*}[sequential_drivers $port 16]
+        }
+    }
+    return [register_clock_pins $pins]
+}
+
+# Data ports of each clock
+set ::clock_ports {
+    clk {smp_* dsc_* sym_* est_*}
+    pclk {paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr}
+}
+
 # Return min, mean and max of a list
 proc spread {values} {
     set total 0.0

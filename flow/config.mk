@@ -42,7 +42,7 @@ export CORE_HEIGHT_UM ?= 835.38
 export SHRINK_UM ?= 105.84
 export MARGIN_X_UM = 4.80
 export MARGIN_Y_UM = 7.56
-ifeq ($(FLOW_VARIANT),shrink)
+ifneq ($(filter shrink lp_shrink,$(FLOW_VARIANT)),)
   CORE_HEIGHT_NOW := $(shell echo "$(CORE_HEIGHT_UM) - $(SHRINK_UM)" | bc)
 else
   CORE_HEIGHT_NOW := $(CORE_HEIGHT_UM)
@@ -57,7 +57,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL ?= $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO = 40 40
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl

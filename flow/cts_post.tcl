@@ -31,6 +31,32 @@ foreach clock_name {clk pclk} {
     puts "clocks: $clock_name drove [llength $loads] pins, now $groups buffers"
 }
 
+# Delay each clock at its root until its port registers reach the insertion
+# that the chip's tree is balanced against, for a revision that replaces a
+# released layout. Root buffers move every register alike, so skew and SRAM
+# leads stay as the tree builder left them.
+if {[info exists ::env(CLOCK_INSERTION)]} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    foreach {clock_name target} $::env(CLOCK_INSERTION) {
+        set sinks [port_register_clock_pins [dict get $::clock_ports $clock_name]]
+        set mean [lindex [spread [arrivals $sinks]] 1]
+        # Stop once another buffer would overshoot by more than it leaves short
+        set step 0.1
+        for {set added 0} {$added < 8 && $target - $mean > $step / 2.0} {incr added} {
+            set loads [get_pins -of_objects [get_nets -of_objects [get_ports $clock_name]] -filter "direction == input"]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+                -buffer_name ${clock_name}_insertion -net_name ${clock_name}_insertion
+            estimate_parasitics -placement
+            set before $mean
+            set mean [lindex [spread [arrivals $sinks]] 1]
+            set step [expr {$mean - $before}]
+        }
+        puts [format "clocks: %s port registers at %.3f ns after %d root buffers, target %.3f ns" \
+            $clock_name $mean $added $target]
+    }
+}
+
 # Delay the clock of each SRAM that leads its registers by more than 0.4 ns
 # The tree builder balances the SRAMs' internal clock latency, so the queue SRAMs
 # arrive about 0.7 ns ahead of their registers. The target window is 0 to 0.5 ns,

@@ -36,8 +36,13 @@ foreach clock_name {clk pclk} {
         $corner $clock_name [llength $values] $low $high $mean [expr {$high - $low}]]
 }
 
-# Report the branch behind each lane's clock gate
+# Report the branch behind each lane's clock gate, and the inferred gates together
+set inferred {}
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    if {![string match *u_gate* [get_full_name $gate]]} {
+        lappend inferred $gate
+        continue
+    }
     set values [arrivals [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]]
     if {![llength $values]} {
         lappend failures "clock gate [get_full_name $gate] reaches no register"
@@ -47,6 +52,16 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
     puts [format "clocks: %s gate %s registers %d, insertion %.3f to %.3f ns, skew %.3f ns, gate input %.3f ns" \
         $corner [get_full_name $gate] [llength $values] $low $high [expr {$high - $low}] \
         [arrivals [get_pins -of_objects $gate -filter "name == CLK"]]]
+}
+
+if {[llength $inferred]} {
+    set gated {}
+    foreach gate $inferred {
+        lappend gated {*}[register_clock_pins [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]]
+    }
+    lassign [spread [arrivals $gated]] low mean high
+    puts [format "clocks: %s inferred gates %d, registers %d, insertion %.3f to %.3f ns, mean %.3f ns" \
+        $corner [llength $inferred] [llength $gated] $low $high $mean]
 }
 
 # Check each SRAM's clock against the registers that feed it and read it
@@ -86,19 +101,8 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 # Check the registers at the data ports against their mean arrival
-foreach {clock_name patterns} {
-    clk {smp_* dsc_* sym_* est_*}
-    pclk {paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr}
-} {
-    set pins {}
-    foreach port [get_ports $patterns] {
-        if {[get_property $port direction] eq "input"} {
-            lappend pins {*}[sequential_loads $port 16]
-        } else {
-            lappend pins {*}[sequential_drivers $port 16]
-        }
-    }
-    set values [arrivals [register_clock_pins $pins]]
+foreach {clock_name patterns} $::clock_ports {
+    set values [arrivals [port_register_clock_pins $patterns]]
     if {![llength $values]} {
         lappend failures "no register found at the ports of $clock_name"
         continue

@@ -34,6 +34,7 @@ class Checks:
 
 
 def utilization(args, layout, settings, sizes, checks):
+    shrunk = settings["variant"].endswith("shrink")
     core = settings["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     change = floorplan_data.scan_area_change(sizes)
@@ -41,15 +42,19 @@ def utilization(args, layout, settings, sizes, checks):
     standard = sum(sizes[m][0] * sizes[m][1] + change.get(m, 0.0) for m in cells if m.startswith("sg13g2_"))
     macros = sum(sizes[m][0] * sizes[m][1] for m, *_ in layout.components.values() if m.startswith("RM_"))
     value = 100.0 * (standard + macros) / core_area
-    target, band = (55.0, 0.5) if settings["variant"] == "shrink" else (48.0, 1.0)
+    target, band = (55.0, 0.5) if shrunk else (48.0, 1.0)
     width, height = core[2] - core[0], core[3] - core[1]
     print("check: core %.2f x %.2f um (%.2f:1), scan netlist %.0f um2, macros %.0f um2" %
           (width, height, width / height, standard, macros))
-    print("check: utilization %.2f %% against %.1f +- %.1f %%" % (value, target, band))
-    checks.expect(abs(value - target) <= band, "utilization %.2f %% is outside %.1f +- %.1f %%" % (value, target, band))
+    if args.drop_in:
+        print("check: utilization %.2f %% in the outline frozen at %.1f %%, reported only" % (value, target))
+    else:
+        print("check: utilization %.2f %% against %.1f +- %.1f %%" % (value, target, band))
+        checks.expect(abs(value - target) <= band,
+                      "utilization %.2f %% is outside %.1f +- %.1f %%" % (value, target, band))
 
     # The first outline is about 4:1, and the strip taken off the second raises it by 55/48
-    aspect = 4.0 * (55.0 / 48.0 if settings["variant"] == "shrink" else 1.0)
+    aspect = 4.0 * (55.0 / 48.0 if shrunk else 1.0)
     print("check: aspect ratio %.2f:1 against %.2f +- 0.25" % (width / height, aspect))
     checks.expect(abs(width / height - aspect) <= 0.25,
                   "aspect ratio %.2f:1 is outside %.2f +- 0.25" % (width / height, aspect))
@@ -60,6 +65,17 @@ def outline(layout, settings, checks):
     same = all(abs(a - b) < TOLERANCE for a, b in zip(layout.die, die))
     print("check: die %.2f x %.2f um" % (layout.die[2], layout.die[3]))
     checks.expect(same, "die %s differs from the settings' %s" % (layout.die, die))
+
+
+# A drop-in revision keeps the die and the rows of the layout that it replaces
+def drop_in(layout, reference_path, checks):
+    reference = floorplan_data.Def(reference_path)
+    print("check: drop-in for %s, die %.2f x %.2f um, rows %.2f %.2f %.2f %.2f um" %
+          ((reference_path, reference.die[2], reference.die[3]) + reference.rows))
+    checks.expect(all(abs(a - b) < TOLERANCE for a, b in zip(layout.die, reference.die)),
+                  "die %s differs from the replaced layout's %s" % (layout.die, reference.die))
+    checks.expect(layout.rows and all(abs(a - b) < TOLERANCE for a, b in zip(layout.rows, reference.rows)),
+                  "rows span %s, the replaced layout's %s" % (layout.rows, reference.rows))
 
 
 def macros(layout, settings, sizes, checks, legal):
@@ -273,7 +289,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--variant", default="base", choices=["base", "shrink"])
+    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink"])
+    parser.add_argument("--drop-in", help="routed DEF of the layout that this one replaces")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the flow placed")
     parser.add_argument("--chains", required=True, help="the stitching step's chain report")
     parser.add_argument("--legal", action="store_true", help="the placement is legal, so no cell may lie in a keep-out")
@@ -284,6 +301,8 @@ def main():
     layout = floorplan_data.Def(args.def_file)
     sizes = floorplan_data.lef_sizes()
     outline(layout, settings, checks)
+    if args.drop_in:
+        drop_in(layout, args.drop_in, checks)
     utilization(args, layout, settings, sizes, checks)
     found = macros(layout, settings, sizes, checks, args.legal)
     pins(layout, settings, found, checks)

@@ -29,7 +29,7 @@ def read_settings(path, variant):
     numbers = {}
     for key in ("CORE_WIDTH_UM", "CORE_HEIGHT_UM", "SHRINK_UM", "MARGIN_X_UM", "MARGIN_Y_UM"):
         numbers[key] = float(settings[key])
-    height = numbers["CORE_HEIGHT_UM"] - (numbers["SHRINK_UM"] if variant == "shrink" else 0.0)
+    height = numbers["CORE_HEIGHT_UM"] - (numbers["SHRINK_UM"] if variant.endswith("shrink") else 0.0)
     x0, y0 = numbers["MARGIN_X_UM"], numbers["MARGIN_Y_UM"]
     numbers["core"] = (x0, y0, x0 + numbers["CORE_WIDTH_UM"], y0 + height)
     numbers["die"] = (0.0, 0.0, 2 * x0 + numbers["CORE_WIDTH_UM"], 2 * y0 + height)
@@ -77,6 +77,15 @@ class Def:
         self.units = units
         found = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(v) / units for v in found.groups())
+        self.rows = None
+        for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                               text, re.M):
+            x, y, count, step = (int(v) for v in row.groups())
+            box = (x / units, y / units, (x + count * step) / units, y / units)
+            if self.rows:
+                box = (min(box[0], self.rows[0]), min(box[1], self.rows[1]),
+                       max(box[2], self.rows[2]), max(box[3], self.rows[3]))
+            self.rows = box
         for statement in self.section(text, "COMPONENTS").split(";"):
             found = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
             place = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+))?", statement)

@@ -50,10 +50,11 @@ def main():
     parser.add_argument("first", help="DEF of the first revision")
     parser.add_argument("second", help="DEF of the second revision")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--same-outline", action="store_true", help="both layouts have the same outline")
     args = parser.parse_args()
 
     settings = floorplan_data.read_settings(args.config, "base")
-    strip = settings["SHRINK_UM"]
+    strip = 0.0 if args.same_outline else settings["SHRINK_UM"]
     first = floorplan_data.Def(args.first)
     second = floorplan_data.Def(args.second)
     failures = []
