@@ -22,7 +22,7 @@ SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 SIM_SOURCES = $(BUILD)/eco/src/patched
 SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE =
-SIM_BUILD = build/sim/lp
+SIM_BUILD = build/sim/$(VARIANT)
 BENCH_RUN ?= +test=edges +case=edges
 else
 SIM_RTL = $(sort $(wildcard rtl/*.v))
