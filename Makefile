@@ -371,22 +371,29 @@ bench:
 	@if [ -x tb/run_bench.sh ]; then tb/run_bench.sh; else echo "bench: tb/run_bench.sh is missing"; exit 1; fi
 
 # Sign-off of every release. Release 1.1 starts from release 1.0's routed
-# databases, so those two run in turn, and the three-lane derivative runs
-# beside them with its log in $(BUILD)/logs.
+# databases, so those two run in turn. The three-lane derivative and the
+# layouts of release 2.0 run beside them with their logs in $(BUILD)/logs.
+# Release 2.0's sign-off reads release 1.1's layouts, so it follows release
+# 1.1, with its two revisions side by side.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(REVISION).toml
 OWN_CHECKS = check-floorplan utilization clocks scan-shift $(if $(filter moresca_trk3,$(DESIGN)),fourstate)
 signoff:
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory synth VARIANT=lp
 	@start=$$SECONDS; mkdir -p $(BUILD)/logs; \
-	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=6 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=4 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
+	{ $(MAKE) --no-print-directory final VARIANT=lp && $(MAKE) --no-print-directory final VARIANT=lp_shrink; } \
+	    > $(BUILD)/logs/layout-2.0.log 2>&1 & low_power=$$!; \
 	failed=""; \
-	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=8 || failed="$$failed 1.0"; \
-	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=8 || failed="$$failed 1.1"; \
+	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=6 || failed="$$failed 1.0"; \
+	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=6 || failed="$$failed 1.1"; \
+	wait $$low_power || { failed="$$failed 2.0"; tail -20 $(BUILD)/logs/layout-2.0.log; }; \
+	$(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=5 || failed="$$failed 2.0"; \
 	wait $$derivative || failed="$$failed 1.2"; \
 	cat $(BUILD)/logs/signoff-1.2.log; \
-	echo "signoff: releases 1.0, 1.1 and 1.2 took $$(( (SECONDS - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 1.2 and 2.0 took $$(( (SECONDS - start) / 60 )) min"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed releases:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs and own checks of every release finished"
 
@@ -423,9 +430,10 @@ signoff-1.2:
 LP_CHECKS = check-floorplan utilization clocks scan-shift fourstate
 signoff-2.0:
 	@failed=""; \
-	for variant in lp lp_shrink; do \
-	    $(MAKE) --no-print-directory lp-signoff-variant VARIANT=$$variant || failed="$$failed $$variant"; \
-	done; \
+	$(MAKE) --no-print-directory lp-signoff-variant VARIANT=lp_shrink > $(BUILD)/logs/signoff-2.0-lp_shrink.log 2>&1 & shrunk=$$!; \
+	$(MAKE) --no-print-directory lp-signoff-variant VARIANT=lp || failed="$$failed lp"; \
+	wait $$shrunk || failed="$$failed lp_shrink"; \
+	cat $(BUILD)/logs/signoff-2.0-lp_shrink.log; \
 	echo "own check: lp-pin-identity"; \
 	$(MAKE) --no-print-directory lp-pin-identity || failed="$$failed lp-pin-identity"; \
 	if [ -n "$$failed" ]; then echo "signoff-2.0: failed:$$failed"; exit 1; fi
