@@ -100,6 +100,8 @@ ifneq ($(filter lp lp_shrink,$(VARIANT)),)
 $(RESULTS)/2_1_floorplan.odb: flow/scan_swap_gated.tcl
 $(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
 	@rm -f $@
+$(RESULTS)/5_1_grt.odb: flow/sram_input_buffers.tcl
+	@rm -f $@
 endif
 
 # Layout stages

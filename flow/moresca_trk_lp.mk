@@ -28,6 +28,14 @@ else
   export CLOCK_INSERTION = clk 1.681 pclk 0.597
 endif
 
+# Routing
+# Revision B's band is 106 um lower, so the channels in front of its SRAM pins
+# are more crowded, and only its layout needed the buffers and margin of this
+# hook. Revision A's routed layout met every slew and load limit without it.
+ifeq ($(FLOW_VARIANT),lp_shrink)
+  export PRE_GLOBAL_ROUTE_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/sram_input_buffers.tcl
+endif
+
 # Spare cells, one group a grid point over the logic band
 export POST_GLOBAL_PLACE_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/spare_cells.tcl
 export SPARE_COLUMNS = 16
