@@ -7,13 +7,17 @@ its severity, the fix that the plan and the interface specification now
 carry, and the run that covers it. Rows 13 to 16 come from a second review
 of the revised plan. They were found by reading, and each is settled in the
 interface specification. Rows 17 to 20 are the points of the three-lane
-derivative, found by reading its plan against the two-lane block.
+derivative, found by reading its plan against the two-lane block. Rows P1
+to P4 are the faults found in the plan of the low-power revision (release
+2.0), by reading it against the released design's RTL, Liberty figures,
+runs and integration notes.
 
 Testbench runs are named by their test name. Flow runs record their
 figures in ``runs/``. Rows 1 to 16 were found and fixed on paper, and
 none of their covering runs had been made when they were written. The
 covering runs of rows 17 to 20 are those of release 1.2 (run record
-Three-lane derivative).
+Three-lane derivative), and those of rows P1 to P4 are release 2.0's (run
+record Low-power revision).
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +253,53 @@ The review also checked these parts of the plan and found them sound:
 - 16 scan chains of about 470 flip-flops shifting at 25 MHz,
 - the static drop of the planned grid,
 - a four-lane north strip (3,703 µm) within a 4:1 core.
+   * - P1
+     - Each SRAM wrapper already enables its macro only on a read or a
+       write, and the ring is read on even sample slots only, so the SRAM
+       enables save about nothing. The goal needs 10.2% off revision A and
+       11.7% (6.64 mW) off revision B, with both lanes busy for the whole
+       workload, so the lane gates save nothing either.
+     - high
+     - The breakdown of release 1.1's power in both outlines confirms the
+       SRAM enables and leaves them alone. The saving comes from clock
+       gates inferred on the banks whose enables are idle, budgeted against
+       revision B. The tree's own power and operand holding stay as the
+       next levers.
+     - ``make power-breakdown`` on the sign-off power runs of releases 1.1
+       and 2.0, and each revision's sign-off power check.
+   * - P2
+     - Gates replace thousands of enable multiplexers with fewer, larger
+       cells, so the kept outline holds less than the 48% and 55% of the
+       freeze, and the floorplan check's bands fail.
+     - high
+     - The outline is release 1.0's and stays. The utilization is
+       reported beside the freeze's and no cell is added. The floorplan
+       check has a drop-in mode that requires release 1.1's die and rows
+       and reports the utilization.
+     - ``make check-floorplan`` in drop-in mode on both revisions,
+       ``make check-floorplan-fails``, and the sign-off's frozen outline.
+   * - P3
+     - The chip balances its tree against the block's published insertion.
+       Gates deepen the tree and move the mean arrival at the port
+       registers by up to about 0.29 ns slow and 0.13 ns fast, while the
+       block's own port checks, taken from its own mean, still pass. At the
+       chip the estimates launch later and the inputs lose hold.
+     - high
+     - The mean arrival of ``clk`` and ``pclk`` at their port registers
+       stays within 50 ps of release 1.1's at the slow and fast corners.
+       Gates are kept out of the lane gates' branches, which set the
+       tree's depth, and a clock whose port registers arrive early gets
+       buffers at its root.
+     - ``make clocks`` on both revisions against release 1.1's layouts, and
+       ``make clocks-insertion-fails``.
+   * - P4
+     - Gating everywhere reaches the ring's write queues and address
+       registers, which the clock check groups with each SRAM, so one
+       unbalanced gate takes a lead out of its 0 to 0.5 ns window.
+     - medium
+     - Synthesis leaves ungated the registers that the clock check finds
+       beside an SRAM or at a data port, found on release 1.1's netlist
+       with the check's own procedures. The saving is measured on the
+       gated pool.
+     - ``make clocks`` on both revisions, and the enable-share run of the
+       gated netlist.

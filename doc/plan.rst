@@ -761,3 +761,78 @@ APB block. At 0.45 the band holds 39 to 46% in every whole 200 µm bin
 after routing, and each lane keeps 95% or more of its cell area in its
 own column. The run record Three-lane
 derivative gives the trial placements and the slack of each clock.
+
+Low-power revision
+------------------
+
+Release 2.0 brings the two-lane block from 55.70 mW (revision A) and
+56.64 mW (revision B) to at most 50.0 mW at the sustained workload, as a
+drop-in for release 1.1 in both outlines. The function is release 1.1's,
+and the RTL is its patched copy, unchanged. The levels are
+``moresca_trk_lp`` and ``moresca_trk_lp_shrink`` (flow variants ``lp`` and
+``lp_shrink``), and the cell stays ``moresca_trk``.
+
+The breakdown of release 1.1's power (run record Low-power revision) puts
+61% in the flip-flops and 24% in the clock tree. About 5,200 of the 6,949
+flip-flops change in fewer than 1% of cycles, and each costs about 4.8 µW
+of clock-pin power and 1.3 µW of leaf buffers. The SRAMs take 3.0 mW, and
+each wrapper enables its macro on exactly the cycles that read or write
+it, so they are left alone.
+
+Synthesis infers a clock gate (``sg13g2_slgcp_1``) for each bank of 4 to
+8 register bits that share a load enable. Three groups stay on their
+clock, and ``flow/ungated_registers.tcl`` finds them on release 1.1's
+netlist with the clock check's own procedures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Reason
+   * - Beside an SRAM (within four cells of its pins)
+     - 1,264
+     - a gate would move them against the SRAM's clock, which must lead
+       them by 0 to 0.5 ns
+   * - At a data port (within 16 cells)
+     - 212
+     - the chip times the ports against their arrival
+   * - Behind a lane gate
+     - 1,972
+     - a second gate behind the lane gate makes the longest branch of the
+       tree, and every other branch is padded to it
+
+A trial that also gated the registers behind the lane gates read 36.8 mW,
+but it moved the port registers' insertion by +0.26 ns (slow) in revision
+A, far outside the chip's 50 ps. Without those gates the tree keeps
+release 1.1's depth, and 362 gates cover 2,654 bits. To time the resets
+as the gating needs, synthesis reads
+``constraints/moresca_trk_lp_synthesis.sdc`` beside the functional
+constraints. Layout and sign-off use the released constraints unchanged.
+
+Each gate's test enable is ``scan_en``, so every flip-flop shifts. The
+floorplan hook moves it there from the tie that synthesis gives. The 16
+chains keep their clock domains, 15 of 456 or 457 on ``clk`` and one of
+74 on ``pclk``.
+
+The outline, rows, pins and macros are release 1.1's. The smaller netlist
+fills it to 47.0% (revision A) and 53.8% (revision B) by the plan's
+definition, against 48% and 55% at the freeze, and no cell is added. The
+placement density follows the free rows' fill, 0.45 in revision A and 0.50
+in revision B, so the band holds 37 to 46% (A) and 43 to 52% (B) in every
+200 µm bin after routing.
+
+The chip's tree is balanced against release 1.1's insertion. After the
+tree is built, a clock whose port registers arrive more than half a buffer
+early gets root buffers, which move every register alike
+(``CLOCK_INSERTION`` in ``flow/moresca_trk_lp.mk``). Revision A's ``pclk``
+takes two. ``make clocks`` compares the mean arrival at the port
+registers with release 1.1's at both corners and fails outside 50 ps.
+
+A group of spare cells sits on each of 32 points, 16 across the logic band
+and two rows high. Each group has an inverter, NAND2, NOR2, AND2, OR2, XOR2,
+MUX2 and buffer, their inputs on a tie-low cell, and a scan flip-flop on
+``clk`` whose data, scan and enable pins are tied low and its reset high.
+The 352 cells are about 1% of the netlist. The gates and ties are
+``dont_touch``, and the flip-flops are left to the tree builder, so each
+already has a clock. The integration notes list the groups.

@@ -57,6 +57,44 @@ moresca_trk_eco,setup_slack_ns,0.641317
 moresca_trk_eco,synth_cells,40638
 moresca_trk_eco,timed_endpoints,48953
 moresca_trk_eco,wire_length_um,2.64546e+06
+moresca_trk_lp,bench_chip_rate_multiple,26.14
+moresca_trk_lp,bench_lanes,2
+moresca_trk_lp,bench_subblock_cycles,156.68
+moresca_trk_lp,bench_turnaround_cycles,28
+moresca_trk_lp,cell_area_um2,791323
+moresca_trk_lp,core_area_um2,2.81209e+06
+moresca_trk_lp,core_aspect_ratio,4.02959
+moresca_trk_lp,die_area_um2,2.87115e+06
+moresca_trk_lp,excepted_endpoints,15242
+moresca_trk_lp,exceptions,15
+moresca_trk_lp,hold_slack_ns,0.043643
+moresca_trk_lp,lane_chip_rate_multiple,13.07
+moresca_trk_lp,max_delays_ns,8
+moresca_trk_lp,period_ns,8.138
+moresca_trk_lp,power_mw,42.2198
+moresca_trk_lp,setup_slack_ns,0.886383
+moresca_trk_lp,synth_cells,36778
+moresca_trk_lp,timed_endpoints,49837
+moresca_trk_lp,wire_length_um,2.69113e+06
+moresca_trk_lp_shrink,bench_chip_rate_multiple,26.14
+moresca_trk_lp_shrink,bench_lanes,2
+moresca_trk_lp_shrink,bench_subblock_cycles,156.68
+moresca_trk_lp_shrink,bench_turnaround_cycles,28
+moresca_trk_lp_shrink,cell_area_um2,802213
+moresca_trk_lp_shrink,core_area_um2,2.45581e+06
+moresca_trk_lp_shrink,core_aspect_ratio,4.6142
+moresca_trk_lp_shrink,die_area_um2,2.51385e+06
+moresca_trk_lp_shrink,excepted_endpoints,15244
+moresca_trk_lp_shrink,exceptions,15
+moresca_trk_lp_shrink,hold_slack_ns,0.06339
+moresca_trk_lp_shrink,lane_chip_rate_multiple,13.07
+moresca_trk_lp_shrink,max_delays_ns,8
+moresca_trk_lp_shrink,period_ns,8.138
+moresca_trk_lp_shrink,power_mw,41.9211
+moresca_trk_lp_shrink,setup_slack_ns,1.00657
+moresca_trk_lp_shrink,synth_cells,36778
+moresca_trk_lp_shrink,timed_endpoints,49838
+moresca_trk_lp_shrink,wire_length_um,2.69045e+06
 moresca_trk_shrink,bench_chip_rate_multiple,26.14
 moresca_trk_shrink,bench_lanes,2
 moresca_trk_shrink,bench_subblock_cycles,156.68
