@@ -441,3 +441,206 @@ the form of the two-lane block's and with file names that begin with
 ``moresca_trk3``. The stand-alone constraints, the slack check, the
 pin table and the database are made in the same way. The sign-off
 configuration is ``signoff/moresca_trk3.toml``.
+
+Low-power revision (release 2.0)
+--------------------------------
+
+Release 2.0 replaces release 1.1 in either outline. It has release 1.1's
+function, cell name, ports, clocks, modes and port budgets, and the chip
+sees the same die, pins and pin order: the pin tables of each revision
+equal release 1.1's of the same outline, and revision B's kept edges equal
+revision A's, as ``make lp-pin-identity`` checks
+(``build/handoff/pin_identity_lp.txt``). Placement, clock tree and routing
+are new, so take every view from the release 2.0 set. The block has
+clock gates inside, each with ``scan_en`` as its test enable, so the scan
+protocol is unchanged.
+
+The tree is balanced against release 1.1's insertion. At the port
+registers the mean arrival of each clock stays within 50 ps of release
+1.1's at both corners (``make clocks``):
+
+.. list-table:: Mean clock arrival at the port registers (ns), ``make clocks``
+   :header-rows: 1
+
+   * - Clock, corner
+     - Release 1.1, A
+     - Release 2.0, A
+     - Release 1.1, B
+     - Release 2.0, B
+   * - ``clk``, slow
+     - 1.681
+     - 1.701
+     - 1.688
+     - 1.728
+   * - ``clk``, fast
+     - 0.776
+     - 0.757
+     - 0.747
+     - 0.775
+   * - ``pclk``, slow
+     - 0.597
+     - 0.550
+     - 0.376
+     - 0.336
+   * - ``pclk``, fast
+     - 0.264
+     - 0.236
+     - 0.158
+     - 0.145
+
+These means are taken over the registers at the data ports, with the
+flow's extraction, so they differ by a few ps from the means over all
+flip-flops given under Clocks.
+
+The views are written by ``make handoff`` to
+``build/handoff/moresca_trk_lp/`` (revision A) and
+``build/handoff/moresca_trk_lp_shrink/`` (revision B), in the form of
+release 1.1's, with file names that begin with ``moresca_trk``. Their
+power at the sustained workload and their timing figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Power, sustained workload (release 1.1)
+     - 42.22 mW (55.71 mW)
+     - 41.92 mW (56.65 mW)
+   * - Setup slack, slow corner, functional
+     - +0.886 ns
+     - +1.007 ns
+   * - Hold slack, fast corner, functional
+     - +0.044 ns
+     - +0.063 ns
+   * - ``clk`` and ``pclk`` pin capacitance, slow view
+     - 17.6 fF and 22.5 fF
+     - 25.9 fF and 55.6 fF
+   * - Area in the timing views (the die)
+     - 2,871,151.92 µm²
+     - 2,513,853.01 µm²
+
+The slacks are those of the recorded sign-off runs (run record Low-power
+revision). The hand-off's slack check put the stand-alone constraints
+within 5 ps of them in all 12 mode, corner and check combinations of each
+revision.
+
+Spare cells
+~~~~~~~~~~~
+
+Each revision holds 32 groups of spare cells for a later metal-only
+change, 16 across the logic band and two rows high. A group named
+``spare_rR_cCC`` holds ``spare_rR_cCC_inv``, ``_nand2``, ``_nor2``,
+``_and2``, ``_or2``, ``_xor2``, ``_mux2`` and ``_buf`` (drive 1), whose
+inputs are on the net ``spare_rR_cCC_low`` of the tie cell
+``spare_rR_cCC_tielo``, and the scan flip-flop ``spare_rR_cCC_flop``
+(``sg13g2_sdfrbpq_1``) with its data, scan data and scan enable on that
+net, its reset on ``spare_rR_cCC_high`` of ``spare_rR_cCC_tiehi``, and its
+clock on ``clk`` through the tree. The outputs are open. The table gives
+the lower-left corner of each group's cells in the routed layout. The
+cells lie side by side in one or two rows from there. It was written by
+``scripts/spare_cells.py`` from the routed DEFs of release 2.0's recorded
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Revision A, x and y (µm)
+     - Revision B, x and y (µm)
+   * - ``spare_r0_c00``
+     - 107.52, 332.64
+     - 112.32, 306.18
+   * - ``spare_r0_c01``
+     - 325.92, 332.64
+     - 326.40, 302.40
+   * - ``spare_r0_c02``
+     - 536.64, 328.86
+     - 527.52, 302.40
+   * - ``spare_r0_c03``
+     - 744.00, 332.64
+     - 746.88, 302.40
+   * - ``spare_r0_c04``
+     - 955.68, 328.86
+     - 952.32, 306.18
+   * - ``spare_r0_c05``
+     - 1162.08, 332.64
+     - 1165.44, 302.40
+   * - ``spare_r0_c06``
+     - 1374.72, 328.86
+     - 1377.60, 302.40
+   * - ``spare_r0_c07``
+     - 1582.08, 332.64
+     - 1577.76, 302.40
+   * - ``spare_r0_c08``
+     - 1796.16, 328.86
+     - 1793.28, 302.40
+   * - ``spare_r0_c09``
+     - 2009.28, 332.64
+     - 2009.28, 306.18
+   * - ``spare_r0_c10``
+     - 2217.12, 328.86
+     - 2210.40, 306.18
+   * - ``spare_r0_c11``
+     - 2425.44, 328.86
+     - 2424.00, 306.18
+   * - ``spare_r0_c12``
+     - 2630.88, 328.86
+     - 2636.64, 302.40
+   * - ``spare_r0_c13``
+     - 2844.96, 328.86
+     - 2849.28, 302.40
+   * - ``spare_r0_c14``
+     - 3057.12, 328.86
+     - 3059.04, 302.40
+   * - ``spare_r0_c15``
+     - 3274.08, 328.86
+     - 3266.40, 306.18
+   * - ``spare_r1_c00``
+     - 112.80, 514.08
+     - 110.88, 434.70
+   * - ``spare_r1_c01``
+     - 326.88, 514.08
+     - 316.80, 430.92
+   * - ``spare_r1_c02``
+     - 534.72, 517.86
+     - 529.92, 430.92
+   * - ``spare_r1_c03``
+     - 746.40, 517.86
+     - 744.96, 438.48
+   * - ``spare_r1_c04``
+     - 954.24, 517.86
+     - 957.60, 434.70
+   * - ``spare_r1_c05``
+     - 1164.00, 514.08
+     - 1170.24, 434.70
+   * - ``spare_r1_c06``
+     - 1374.72, 517.86
+     - 1372.32, 430.92
+   * - ``spare_r1_c07``
+     - 1585.92, 514.08
+     - 1587.36, 434.70
+   * - ``spare_r1_c08``
+     - 1791.36, 517.86
+     - 1798.08, 434.70
+   * - ``spare_r1_c09``
+     - 2009.76, 514.08
+     - 2005.92, 434.70
+   * - ``spare_r1_c10``
+     - 2212.80, 517.86
+     - 2220.00, 434.70
+   * - ``spare_r1_c11``
+     - 2430.24, 514.08
+     - 2424.00, 434.70
+   * - ``spare_r1_c12``
+     - 2636.16, 517.86
+     - 2637.60, 434.70
+   * - ``spare_r1_c13``
+     - 2849.28, 514.08
+     - 2843.52, 434.70
+   * - ``spare_r1_c14``
+     - 3063.84, 514.08
+     - 3058.08, 430.92
+   * - ``spare_r1_c15``
+     - 3266.88, 517.86
+     - 3268.32, 434.70

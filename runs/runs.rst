@@ -132,6 +132,23 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - same layouts as the recorded runs
+   * - Low-power revision, first layout with gates behind the lane gates
+       (22f63d5, 7 threads)
+     - GDS, power, slack and frozen checks, own clock check FAIL
+     - +0.839 (A), +0.864 (B)
+     - 0
+     - +0.056 (A), +0.039 (B)
+     - 0
+     - not run
+     - 36.82 mW (A), 36.35 mW (B); ``clk`` insertion +0.260 ns (A slow)
+   * - Low-power revision, recorded sign-off (beef6fd)
+     - GDS, sign-off and own checks, SIGNOFF PASS for both
+     - +0.886 (A), +1.007 (B)
+     - 0
+     - +0.044 (A), +0.063 (B)
+     - 0
+     - 0
+     - 36,778 cells; 42.22 mW (A), 41.92 mW (B)
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
