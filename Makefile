@@ -142,8 +142,11 @@ check-placed-fails:
 	grep -q "FAIL SDC: .*no_such_port" $(BUILD)/unmatched_constraint.log
 	@echo "check-placed-fails: the unmatched constraint was rejected"
 
+# Release 1.1's layout that a low-power revision replaces, empty for the others
+REPLACED_VARIANT = $(if $(filter lp,$(VARIANT)),base_eco,$(if $(filter lp_shrink,$(VARIANT)),shrink_eco))
+
 # Floorplan and scan targets; a low-power revision keeps release 1.1's outline
-DROP_IN_DEF = $(if $(filter lp,$(VARIANT)),$(BASE_ECO_DEF),$(if $(filter lp_shrink,$(VARIANT)),$(SHRINK_ECO_DEF)))
+DROP_IN_DEF = $(if $(REPLACED_VARIANT),$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.def)
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config $(FLOW_CONFIG) \
 	    --variant $(VARIANT) --netlist $(SYNTH_NETLIST) --chains $(REPORTS)/scan_chains.rpt \
@@ -186,7 +189,6 @@ lane-picture:
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
 # design; a low-power revision's port-register insertion against release 1.1's
-INSERTION_REFERENCE = $(if $(filter lp,$(VARIANT)),base_eco,$(if $(filter lp_shrink,$(VARIANT)),shrink_eco))
 clocks:
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
@@ -195,13 +197,13 @@ clocks:
 	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
 	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
-ifneq ($(INSERTION_REFERENCE),)
+ifneq ($(REPLACED_VARIANT),)
 	for corner in slow fast; do \
-	    ODB=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(INSERTION_REFERENCE)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) \
-	        SPEF=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(INSERTION_REFERENCE)/6_final.spef CORNER=$$corner \
-	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(INSERTION_REFERENCE)_$$corner.log 2>&1 || exit 1; \
+	    ODB=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) \
+	        SPEF=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.spef CORNER=$$corner \
+	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(REPLACED_VARIANT)_$$corner.log 2>&1 || exit 1; \
 	done
-	python3 scripts/clock_insertion.py --reference $(BUILD)/reports/clocks_$(INSERTION_REFERENCE)_{slow,fast}.log \
+	python3 scripts/clock_insertion.py --reference $(BUILD)/reports/clocks_$(REPLACED_VARIANT)_{slow,fast}.log \
 	    --revision $(BUILD)/reports/clocks_$(REVISION)_{slow,fast}.log
 endif
 
@@ -441,11 +443,10 @@ signoff-2.0:
 	if [ -n "$$failed" ]; then echo "signoff-2.0: failed:$$failed"; exit 1; fi
 
 # Release 1.1's routed database of the same outline, the start of the frozen comparison
-LP_START_VARIANT = $(if $(filter lp_shrink,$(VARIANT)),shrink_eco,base_eco)
 LP_START = $(HANDOFF)/moresca_trk$(if $(filter lp_shrink,$(VARIANT)),_shrink)_eco/moresca_trk.odb
 ifneq ($(filter lp lp_shrink,$(VARIANT)),)
-$(LP_START): $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(LP_START_VARIANT)/6_final.def
-	$(MAKE) --no-print-directory $@ VARIANT=$(LP_START_VARIANT)
+$(LP_START): $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.def
+	$(MAKE) --no-print-directory $@ VARIANT=$(REPLACED_VARIANT)
 endif
 
 lp-signoff-variant: final $(LP_START)
