@@ -15,6 +15,10 @@ else ifneq ($(filter lp lp_shrink,$(VARIANT)),)
   DESIGN_JSON ?= designs/moresca_trk_lp.json
   FLOW_CONFIG = flow/moresca_trk_lp.mk
   SYNTH_DIR = $(BUILD)/lp/synth
+else ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
+  DESIGN_JSON ?= designs/moresca_trk_lp_eco.json
+  FLOW_CONFIG = flow/moresca_trk_lp.mk
+  SYNTH_DIR = $(BUILD)/lp_eco/synth
 else
   DESIGN_JSON ?= design.json
   FLOW_CONFIG = flow/config.mk
@@ -45,7 +49,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
     signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
-    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown
+    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources
 
 all: place
 
@@ -63,7 +67,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
 # register bank but those that the clock check groups with an SRAM or a port
 LP_UNGATED = $(BUILD)/lp/ungated_registers.txt
 LP_SYNTH_SDC = constraints/moresca_trk_lp_synthesis.sdc
-ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+ifneq ($(filter lp lp_shrink lp_eco lp_shrink_eco,$(VARIANT)),)
 SYNTH_GATING = SYNTH_UNGATED=$(LP_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
 $(SYNTH_NETLIST): $(LP_UNGATED) $(LP_SYNTH_SDC)
 endif
@@ -75,6 +79,20 @@ $(LP_UNGATED): $(BUILD)/eco/synth/moresca_trk.v flow/ungated_registers.tcl flow/
 
 # The derivative's RTL is release 1.1's patched copy
 $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
+
+# Release 2.1: the held flag and ID version 0x02, patched onto a copy of
+# release 1.1's patched sources, so that releases 1.0 to 2.0 keep theirs.
+# Its synthesis, with release 2.0's clock gating, serves the comparisons.
+ECO21_SRC = $(BUILD)/eco21/src
+ECO21_PATCHES = eco/held_status_rtl.patch $(wildcard eco/held_status_bench.patch)
+held-sources: $(ECO21_SRC)/patched
+$(ECO21_SRC)/patched: $(ECO_SRC)/patched $(ECO21_PATCHES)
+	rm -rf $(ECO21_SRC)
+	mkdir -p $(ECO21_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO21_SRC)/
+	for patch in $(ECO21_PATCHES); do patch -s -d $(ECO21_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+$(ECO21_SRC)/rtl/%.v: $(ECO21_SRC)/patched ;
 
 # Netlist and constraints for the flow, which then runs from its first stage
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)

@@ -652,8 +652,8 @@ by a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 0x4D54, 15:8 version 0x01, 3:0 L
-     - 0x4D54_0100 + L
+     - 31:16 0x4D54, 15:8 version (0x01; 0x02 from release 2.1), 3:0 L
+     - 0x4D54_0100 + L (0x4D54_0200 + L from release 2.1)
    * - 0x010
      - ``LOOP_GAIN``
      - RW
@@ -693,13 +693,34 @@ by a core reset.
      - ``LANE_STATUS`` (lane k)
      - RO
      - 0 tracking, 1 waiting at a boundary, 7:2 seeds queued, 15:8 longest
-       turnaround, 23:16 last sub-block period
+       turnaround, 23:16 last sub-block period, 24 held (from release 2.1;
+       reads 0 before), others read 0
      - 0
 
 Lane registers exist for k < L only. The longest turnaround counts only
 sub-blocks that started without waiting, and the last period is the
 number of cycles between the starts of the two latest such sub-blocks
 (255 when longer).
+
+Held flag (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1, ``LANE_STATUS`` bit 24 of lane k, ``held``, tells
+software that lane k took the previous angle for a zero prompt (see
+Zero prompt (release 1.1)) since the flag was last read. The bit is set
+in the core cycle in which a sub-block of lane k starts its angle with
+a prompt that is zero in both components, whether or not the packet
+ends after it. It is cleared by a read of that lane's ``LANE_STATUS``,
+in the core cycle in which the core captures the read; a write to
+``LANE_STATUS``, which the core also captures, and a read of any other
+register leave it as it is. A read returns the bit as it was before the
+capture, so a read that returns 1 has cleared it, and a hold that falls
+in the capture cycle is kept for the next read (see Concurrent
+requests). A core reset clears it; an APB reset does not. The flag is
+never set in a packet whose prompts are all non-zero. Releases 1.0 to
+2.0 and the three-lane derivative read the bit as 0 and ``ID`` version
+0x01; release 2.1 reads version 0x02, so ``ID`` is 0x4D54_0202 in the
+two-lane block.
 
 Concurrent requests
 -------------------
@@ -735,6 +756,17 @@ Concurrent requests
    * - An APB reset during an access
      - The access is abandoned. A write lands with its old or new value,
        and the core returns to idle on its own.
+   * - A zero-prompt hold of lane k in the core cycle in which a read of
+       lane k's ``LANE_STATUS`` is captured (release 2.1)
+     - The hold wins: the read returns ``held`` as it was before that
+       cycle, and ``held`` is 1 after it, so the next read returns 1 and
+       no hold is lost.
+   * - An APB reset during a read of ``LANE_STATUS`` with ``held`` set
+       (release 2.1)
+     - The core may still capture the read, which clears ``held``, while
+       the abandoned access returns nothing. The flag can then be lost:
+       software that resets the APB side reads ``held`` as possibly lost
+       for every lane.
 
 Resets
 ------
