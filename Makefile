@@ -42,14 +42,14 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter shrink lp_shrink,$(VARIANT)),_shrink)_power.toml
+POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(findstring shrink,$(VARIANT)),_shrink)_power.toml
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
     signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
-    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources
+    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco
 
 all: place
 
@@ -161,12 +161,12 @@ check-placed-fails:
 	@echo "check-placed-fails: the unmatched constraint was rejected"
 
 # Release 1.1's layout that a low-power revision replaces, empty for the others
-REPLACED_VARIANT = $(if $(filter lp,$(VARIANT)),base_eco,$(if $(filter lp_shrink,$(VARIANT)),shrink_eco))
+REPLACED_VARIANT = $(if $(filter lp lp_eco,$(VARIANT)),base_eco,$(if $(filter lp_shrink lp_shrink_eco,$(VARIANT)),shrink_eco))
 
 # Floorplan and scan targets; a low-power revision keeps release 1.1's outline
 DROP_IN_DEF = $(if $(REPLACED_VARIANT),$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.def)
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --config $(FLOW_CONFIG) \
+	python3 scripts/check_floorplan.py --def $(RESULTS)/$(if $(filter lp%_eco,$(VARIANT)),6_final,3_3_place_gp).def --config $(FLOW_CONFIG) \
 	    --variant $(VARIANT) --netlist $(SYNTH_NETLIST) --chains $(REPORTS)/scan_chains.rpt \
 	    $(if $(DROP_IN_DEF),--drop-in $(DROP_IN_DEF))
 
@@ -265,9 +265,10 @@ pin-identity-fails:
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter shrink% lp_shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
-REVISION_LETTER = $(if $(filter shrink% lp_shrink,$(VARIANT)),B,A)
-VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )revision $(REVISION_LETTER)$(if $(filter %_eco,$(VARIANT)),$(comma) release 1.1)$(if $(filter lp%,$(VARIANT)),$(comma) release 2.0))
+REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION_LETTER = $(if $(findstring shrink,$(VARIANT)),B,A)
+VIEW_RELEASE = $(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0)))
+VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE)))
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -476,6 +477,58 @@ lp-pin-identity:
 	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_DEF)
 	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_DEF)
 	python3 scripts/pin_identity.py $(LP_DEF) $(LP_SHRINK_DEF)
+
+# Release 2.1: the held flag and ID version 0x02 as a metal-only change on
+# release 2.0's routed layout of the same outline (VARIANT=lp_eco or lp_shrink_eco)
+METAL_START_VARIANT = $(patsubst %_eco,%,$(VARIANT))
+METAL_START = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(METAL_START_VARIANT)
+METAL_START_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(METAL_START_VARIANT)/scan_chains.rpt
+METAL_WORK = $(BUILD)/eco21/$(VARIANT)
+METAL_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef)
+METAL_LAYOUT_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)"
+metal-eco:
+	@test -n "$(filter lp_eco lp_shrink_eco,$(VARIANT))" || { echo "metal-eco: VARIANT must be lp_eco or lp_shrink_eco"; exit 1; }
+	@test -f $(METAL_START)/6_final.odb || { echo "metal-eco: run make final VARIANT=$(METAL_START_VARIANT) first"; exit 1; }
+	@rm -rf $(METAL_WORK) $(RESULTS) $(REPORTS) $(LOGS)
+	@mkdir -p $(METAL_WORK) $(RESULTS) $(REPORTS) $(LOGS)
+	python3 scripts/eco_nodes.py $(METAL_START)/6_final.v $(SLOW_STDCELL_LIB) --queries eco/held_status_nodes.py \
+	    --width 2048 --out $(METAL_WORK)/nodes.txt > $(METAL_WORK)/nodes.log || { grep FAIL $(METAL_WORK)/nodes.log; exit 1; }
+	grep '^eco_nodes:' $(METAL_WORK)/nodes.log
+	python3 scripts/eco_held_map.py --def $(METAL_START)/6_final.def $(METAL_LEFS) --nodes $(METAL_WORK)/nodes.txt \
+	    --chains $(METAL_START_CHAINS) --avoid eco/held_status_avoid.txt --variant $(VARIANT) \
+	    --edits $(METAL_WORK)/edits.tcl --changes $(METAL_WORK)/changes.json --branches $(METAL_WORK)/branches.tcl \
+	    > $(METAL_WORK)/map.log || { tail -5 $(METAL_WORK)/map.log; exit 1; }
+	cat $(METAL_WORK)/map.log
+	START_ODB=$(METAL_START)/6_final.odb EDITS=$(METAL_WORK)/edits.tcl OUT_DEF=$(METAL_WORK)/edited.def \
+	    $(LAYOUT_TCL) flow/eco_metal.tcl > $(METAL_WORK)/edits.log 2>&1 || { tail -5 $(METAL_WORK)/edits.log; exit 1; }
+	grep '^eco_metal:' $(METAL_WORK)/edits.log
+	python3 scripts/eco_wires.py prune --def $(METAL_WORK)/edited.def --changes $(METAL_WORK)/changes.json \
+	    --out $(METAL_WORK)/pruned.def --taps $(METAL_WORK)/taps.tcl > $(METAL_WORK)/prune.log; \
+	    status=$$?; grep 'nets cut back\|FAIL' $(METAL_WORK)/prune.log; test $$status -eq 0
+	$(METAL_LAYOUT_LEFS) PRUNED_DEF=$(METAL_WORK)/pruned.def BRANCHES=$(METAL_WORK)/branches.tcl THREADS=$(THREADS) \
+	    TAPS=$(METAL_WORK)/taps.tcl \
+	    DRC_REPORT=$(METAL_WORK)/branches_drc.rpt ROUTED_DEF=$(METAL_WORK)/branches.def \
+	    $(LAYOUT_TCL) flow/eco_branches.tcl > $(METAL_WORK)/branches.log 2>&1 || { tail -5 $(METAL_WORK)/branches.log; exit 1; }
+	grep '^eco_branches:' $(METAL_WORK)/branches.log
+	python3 scripts/eco_wires.py splice --def $(METAL_WORK)/pruned.def --routed $(METAL_WORK)/branches.def \
+	    --changes $(METAL_WORK)/changes.json --out $(METAL_WORK)/eco.def | tee $(METAL_WORK)/splice.log | tail -1; \
+	    test $${PIPESTATUS[0]} -eq 0
+	$(METAL_LAYOUT_LEFS) ECO_DEF=$(METAL_WORK)/eco.def THREADS=$(THREADS) DRC_REPORT=$(METAL_WORK)/eco_drc.rpt \
+	    OUT_ODB=$(RESULTS)/6_1_fill.odb \
+	    $(LAYOUT_TCL) flow/eco_final.tcl > $(METAL_WORK)/check.log 2>&1 || { tail -5 $(METAL_WORK)/check.log; exit 1; }
+	grep '^eco_final:' $(METAL_WORK)/check.log
+	cp $(METAL_START)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(LAYOUT) do-6_report do-gds > $(METAL_WORK)/final.log 2>&1 || { tail -30 $(METAL_WORK)/final.log; exit 1; }
+	python3 scripts/chain_report.py --def $(RESULTS)/6_final.def $(METAL_LEFS) --reference $(METAL_START_CHAINS) \
+	    --out $(REPORTS)/scan_chains.rpt
+
+# Release 2.0's routed database as OpenROAD reads it, the start of the frozen comparison
+METAL_FROZEN_START = $(HANDOFF)/moresca_trk_lp$(if $(findstring shrink,$(VARIANT)),_shrink)/moresca_trk.odb
+ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
+$(METAL_FROZEN_START): $(METAL_START)/6_final.def flow/write_odb.tcl
+	$(MAKE) --no-print-directory $@ VARIANT=$(METAL_START_VARIANT)
+endif
 
 # Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
 release-defs:

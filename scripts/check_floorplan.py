@@ -34,7 +34,7 @@ class Checks:
 
 
 def utilization(args, layout, settings, sizes, checks):
-    shrunk = settings["variant"].endswith("shrink")
+    shrunk = "shrink" in settings["variant"]
     core = settings["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     change = floorplan_data.scan_area_change(sizes)
@@ -289,7 +289,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink"])
+    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "lp_eco", "lp_shrink_eco"])
     parser.add_argument("--drop-in", help="routed DEF of the layout that this one replaces")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the flow placed")
     parser.add_argument("--chains", required=True, help="the stitching step's chain report")

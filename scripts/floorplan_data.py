@@ -29,7 +29,7 @@ def read_settings(path, variant):
     numbers = {}
     for key in ("CORE_WIDTH_UM", "CORE_HEIGHT_UM", "SHRINK_UM", "MARGIN_X_UM", "MARGIN_Y_UM"):
         numbers[key] = float(settings[key])
-    height = numbers["CORE_HEIGHT_UM"] - (numbers["SHRINK_UM"] if variant.endswith("shrink") else 0.0)
+    height = numbers["CORE_HEIGHT_UM"] - (numbers["SHRINK_UM"] if "shrink" in variant else 0.0)
     x0, y0 = numbers["MARGIN_X_UM"], numbers["MARGIN_Y_UM"]
     numbers["core"] = (x0, y0, x0 + numbers["CORE_WIDTH_UM"], y0 + height)
     numbers["die"] = (0.0, 0.0, 2 * x0 + numbers["CORE_WIDTH_UM"], 2 * y0 + height)
