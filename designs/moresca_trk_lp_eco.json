@@ -78,10 +78,10 @@
       "+test=gain_change +case=gain_change",
       "+test=idle +case=idle",
       "+test=deadlock +case=deadlock",
-      "+test=held_symbols +case=sustained",
-      "+test=backpressure +case=sustained +seed=3",
+      "+test=held_symbols +then=backpressure +case=sustained +seed=3",
       "+test=resets +case=reset",
-      "+test=zero_prompt +case=zero_prompt"
+      "+test=zero_prompt +case=zero_prompt",
+      "+test=held_status +case=held_prompts"
     ]
   },
   "spec": "doc/interface.rst",

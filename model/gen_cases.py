@@ -585,6 +585,27 @@ def case_zero_prompt(rng, lanes):
     return Case("zero_prompt", streams, accesses, built)
 
 
+def case_held_prompts(rng, lanes):
+    coupling = 800
+
+    # Phase 0: one packet on each lane whose window ends before its first sub-block, so that
+    # every sub-block has a zero prompt. At spreading factor 4 each symbol word is one
+    # sub-block, and the testbench starts them one at a time by holding back the words.
+    held = [good_packet(rng, lane, 0x0B00 + 0x80 * lane, sf_code=0, symbols=16 * count, delay=12.25 + 3 * lane,
+                        delay_error=0.0, frequency=1500.0 - 2500.0 * lane, window_beats=1, sent_beats=1)
+            for lane, count in enumerate(HELD_SUBBLOCKS[:lanes])]
+    built0 = build_packets(held, coupling, rng)
+
+    # Phase 1, after a core reset: one good packet on each lane, with no zero prompt
+    good = [good_packet(rng, lane, 0x0B01 + 0x80 * lane, sf_code=1, symbols=80) for lane in range(lanes)]
+    built1 = build_packets(good, 0, rng)
+    streams0 = standard_streams(built0, lanes)
+    streams1 = standard_streams(built1, lanes)
+    streams = {port: streams0[port] + [model.Line(reset=True)] + streams1[port] for port in model.PORTS}
+    return Case("held_prompts", streams, setup_writes(lanes, 0x342, coupling), built0 + built1,
+                phase_of={id(b): (0 if b in built0 else 1) for b in built0 + built1})
+
+
 # Counts that the case descriptions promise, by lane count
 PROMISED_REGISTERS = {
     2: {
@@ -613,6 +634,9 @@ PROMISED_RECORDS = {
     3: {"sustained": [272, 272, 272], "bursts": [88, 88, 88], "zero_prompt": [132, 0, 0]},
 }
 PROMISED_ZERO_PROMPTS = {"zero_prompt": [(0, ZERO_PROMPT_SUBBLOCK)]}
+
+# Release 2.1's held flag: zero-prompt sub-blocks of each lane in phase 0, none in phase 1
+HELD_SUBBLOCKS = [24, 26]
 
 
 def frequency_jumps(records, index):
@@ -644,6 +668,24 @@ def broken_promises(name, lanes, registers, records_per_lane, records=None, zero
     promised = PROMISED_RECORDS[lanes].get(name)
     if promised is not None and records_per_lane != promised:
         problems.append(f"records per lane {records_per_lane}, promised {promised}")
+    return problems
+
+
+# Release 2.1's cases, written only when named and with --held-flag
+HELD_CASES = {
+    "held_prompts": case_held_prompts,
+}
+
+def broken_held_promises(held_by_phase):
+    """Every phase-0 sub-block holds, as many as HELD_SUBBLOCKS, and no phase-1 one."""
+    problems = []
+    for lane, (zero_prompts, records, held) in enumerate(held_by_phase[0]):
+        if zero_prompts != records or records != HELD_SUBBLOCKS[lane] or not held:
+            problems.append(f"phase 0 lane {lane}: {zero_prompts} zero prompts in {records} records, "
+                            f"promised {HELD_SUBBLOCKS[lane]} of {HELD_SUBBLOCKS[lane]}")
+    for lane, (zero_prompts, records, held) in enumerate(held_by_phase[-1]):
+        if zero_prompts or held or not records:
+            problems.append(f"phase 1 lane {lane}: {zero_prompts} zero prompts in {records} records, promised none")
     return problems
 
 
@@ -680,15 +722,16 @@ def estimate_cycles(case, records, lanes):
     return max(max(per_lane), transfer) + 400
 
 
-def write_case(case, folder, lanes, check_orders=True, zero_prompt_hold=False):
+def write_case(case, folder, lanes, check_orders=True, zero_prompt_hold=False, held_flag=False):
     folder.mkdir(parents=True, exist_ok=True)
-    records, registers, blocks = model.run_case(case.streams, case.accesses, lanes, zero_prompt_hold=zero_prompt_hold)
+    records, registers, blocks = model.run_case(case.streams, case.accesses, lanes, zero_prompt_hold=zero_prompt_hold,
+                                                held_flag=held_flag)
 
     differing = []
     if check_orders:
         for order in ("dsc_first", "dsc_last", "smp_last", "sym_last"):
             other_records, other_registers, _ = model.run_case(case.streams, case.accesses, lanes, order=order,
-                                                               zero_prompt_hold=zero_prompt_hold)
+                                                               zero_prompt_hold=zero_prompt_hold, held_flag=held_flag)
             if other_records != records or other_registers != registers:
                 differing.append(order)
 
@@ -701,7 +744,8 @@ def write_case(case, folder, lanes, check_orders=True, zero_prompt_hold=False):
         words += record_lines(phase_records, [lane.zero_prompts for lane in blocks[phase].lanes])
     model.write_hex(folder / "rec.hex", "rec", words)
 
-    accesses = list(case.accesses)
+    accesses = [model.Access(access.address, registers[model.ADDR_ID]) if access.address == model.ADDR_ID
+                and not access.write else access for access in case.accesses]
     accesses += [model.Access(address, registers[address], after=True) for address in counter_reads(lanes)]
     model.write_hex(folder / "apb.hex", "apb", [model.encode_access(access) for access in accesses])
 
@@ -716,6 +760,8 @@ def write_case(case, folder, lanes, check_orders=True, zero_prompt_hold=False):
         "most_seeds": max(lane.most_seeds for block in blocks for lane in block.lanes),
         "clipped": sum(b.clipped for b in case.built),
         "zero_prompts": [(lane, index) for lane, state in enumerate(blocks[-1].lanes) for index in state.zero_prompts],
+        "held_by_phase": [[(len(state.zero_prompts), len(state.records), state.held) for state in block.lanes]
+                          for block in blocks],
     }
     return records, registers, summary
 
@@ -754,8 +800,11 @@ def main():
     parser.add_argument("--verbose", action="store_true", help="print the tracking errors of every packet")
     parser.add_argument("--zero-prompt-hold", action="store_true",
                         help="expect release 1.1's zero-prompt rule in rec.hex (default: release 1.0's)")
+    parser.add_argument("--held-flag", action="store_true",
+                        help="expect release 2.1's ID version 0x02, and allow its cases (with --zero-prompt-hold)")
     arguments = parser.parse_args()
     names = arguments.names or list(CASES)
+    generators = dict(CASES, **HELD_CASES)
 
     # Refuse a lane count whose promised counts are not written down
     if arguments.lanes not in PROMISED_REGISTERS:
@@ -764,16 +813,25 @@ def main():
     if arguments.lanes == 3 and not arguments.zero_prompt_hold:
         print("the three-lane derivative has release 1.1's zero-prompt rule, so give --zero-prompt-hold")
         return 1
+    if arguments.held_flag and (arguments.lanes != 2 or not arguments.zero_prompt_hold):
+        print("release 2.1 is the two-lane block on release 1.1, so give --held-flag with --zero-prompt-hold and 2 lanes")
+        return 1
+    unknown = [name for name in names if name not in generators]
+    refused = [name for name in names if name in HELD_CASES and not arguments.held_flag]
+    if unknown or refused:
+        print(f"unknown cases {unknown}, release 2.1 cases without --held-flag {refused}")
+        return 1
     out = arguments.out or CASE_FOLDERS[arguments.lanes]
 
     failures = 0
     print(f"{'case':12s} {'seconds':>7s} {'records':>7s} {'smp':>6s} {'dsc':>5s} {'sym':>5s} {'cycles':>7s}  notes")
     for name in names:
         started = time.perf_counter()
-        rng = np.random.default_rng([0x4D54, list(CASES).index(name)])
-        case = CASES[name](rng, arguments.lanes)
+        rng = np.random.default_rng([0x4D54, list(generators).index(name)])
+        case = generators[name](rng, arguments.lanes)
         records, registers, summary = write_case(case, out / name, arguments.lanes,
-                                                 zero_prompt_hold=arguments.zero_prompt_hold)
+                                                 zero_prompt_hold=arguments.zero_prompt_hold,
+                                                 held_flag=arguments.held_flag)
         seconds = time.perf_counter() - started
         notes = []
         if summary["differing"]:
@@ -786,8 +844,11 @@ def main():
               f"{summary['sym']:5d} {summary['cycles']:7d}  {'; '.join(notes)}")
         if arguments.verbose:
             print("\n".join(tracking_report(case, records)))
-        for problem in broken_promises(name, arguments.lanes, registers, summary["records_per_lane"], records,
-                                       summary["zero_prompts"], arguments.zero_prompt_hold):
+        problems = broken_promises(name, arguments.lanes, registers, summary["records_per_lane"], records,
+                                   summary["zero_prompts"], arguments.zero_prompt_hold)
+        if name in HELD_CASES:
+            problems += broken_held_promises(summary["held_by_phase"])
+        for problem in problems:
             print(f"  {name}: {problem}")
             failures += 1
         if summary["cycles"] > 150000:

@@ -405,6 +405,34 @@ def test_zero_prompt_hold():
         check("release 1.0's model reports the held records", len(problems) > 0, str(problems[:1]))
 
 
+def test_held_flag():
+    # A window that ends before the first sub-block, on lane 0 alone
+    streams = {"dsc": descriptor(0, 3, 64), "smp": window(0, 3), "sym": run(0, 3, 64)}
+    block = model.run_phase(streams, zero_prompt_hold=True, held_flag=True)
+    check("release 2.1 reads ID version 0x02 and release 1.1 version 0x01",
+          block.registers()[model.ADDR_ID] == 0x4D540202
+          and model.run_phase(streams, zero_prompt_hold=True).registers()[model.ADDR_ID] == 0x4D540102)
+    check("a lane with a zero prompt holds the flag and a lane without one does not",
+          block.lanes[0].held and not block.lanes[1].held and block.lanes[0].zero_prompts != [],
+          str([lane.held for lane in block.lanes]))
+
+    folder = gen_cases.CASES_DIR / "held_prompts"
+    if not (folder / "rec.hex").exists():
+        check("case folder tests/cases/held_prompts exists", False)
+        return
+    check("the held_prompts case matches the model with release 2.1's rules",
+          model.check_case(folder, zero_prompt_hold=True, held_flag=True) == [])
+    problems = model.check_case(folder, zero_prompt_hold=True)
+    check("release 1.1's model reports the held_prompts case's ID read", len(problems) == 1 and "ID" in problems[0],
+          str(problems[:1]))
+    streams, _, accesses = model.load_case(folder)
+    _, _, blocks = model.run_case(streams, accesses, zero_prompt_hold=True, held_flag=True)
+    check("held_prompts holds on every phase-0 sub-block of both lanes and on none in phase 1",
+          all(len(lane.zero_prompts) == len(lane.records) == count and lane.held
+              for lane, count in zip(blocks[0].lanes, gen_cases.HELD_SUBBLOCKS))
+          and not any(lane.held or lane.zero_prompts for lane in blocks[1].lanes))
+
+
 # Comparison helpers must catch a wrong record
 
 def test_comparison():
@@ -443,7 +471,8 @@ def test_committed_cases():
 
 def main():
     for test in (test_tables, test_cordic, test_discriminator, test_code, test_record_fields, test_tracking,
-                 test_pairing, test_streams, test_zero_window, test_zero_prompt, test_zero_prompt_hold, test_comparison,
+                 test_pairing, test_streams, test_zero_window, test_zero_prompt, test_zero_prompt_hold, test_held_flag,
+                 test_comparison,
                  test_committed_cases):
         print(f"-- {test.__name__[5:]}")
         try:

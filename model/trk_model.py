@@ -20,6 +20,7 @@ MAX_SYMBOLS = 4096
 DELTA_D_LIMIT = 131071
 RESET_LOOP_GAIN = 0x342
 ID_BASE = 0x4D540100
+ID_BASE_HELD = 0x4D540200
 CODE_TAPS = 0x80200003
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
@@ -413,11 +414,12 @@ class LaneState:
     most_seeds: int = 0
     started: list = field(default_factory=list)
     zero_prompts: list = field(default_factory=list)
+    held: bool = False
 
 
 class Block:
     def __init__(self, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), trace=None,
-                 zero_prompt_hold=False):
+                 zero_prompt_hold=False, held_flag=False):
         self.lane_count = lanes
         self.lanes = [LaneState() for _ in range(lanes)]
         self.loop_gain = loop_gain & 0xFFF
@@ -428,6 +430,7 @@ class Block:
         self.changes = sorted(changes, key=lambda change: change[1])
         self.trace = trace
         self.zero_prompt_hold = zero_prompt_hold
+        self.held_flag = held_flag
 
     # Gains seen by a lane at its record index
     def gains_for(self, lane, record_index):
@@ -562,10 +565,11 @@ class Block:
                     seed, window, run, index, lambda n: self.gains_for(index, base + n), tracer, zero_prompts,
                     self.zero_prompt_hold))
                 lane.zero_prompts.extend(base + n for n in zero_prompts)
+                lane.held = lane.held or bool(zero_prompts)
 
     def registers(self):
         values = {
-            ADDR_ID: ID_BASE + self.lane_count,
+            ADDR_ID: (ID_BASE_HELD if self.held_flag else ID_BASE) + self.lane_count,
             ADDR_BAD_LANE: self.bad_lane["smp"] | (self.bad_lane["sym"] << 8) | (self.bad_lane["dsc"] << 16),
             ADDR_BAD_DESCRIPTORS: self.bad_descriptors,
         }
@@ -588,9 +592,9 @@ def nominal_times(lines):
 
 
 def run_phase(streams, lanes=2, loop_gain=RESET_LOOP_GAIN, coupling=0, changes=(), order="nominal",
-              trace_lane=None, trace_packet=None, trace=print, zero_prompt_hold=False):
+              trace_lane=None, trace_packet=None, trace=print, zero_prompt_hold=False, held_flag=False):
     """streams maps 'smp', 'dsc', 'sym' to lists of Line. Returns the Block after tracking."""
-    block = Block(lanes, loop_gain, coupling, changes, zero_prompt_hold=zero_prompt_hold)
+    block = Block(lanes, loop_gain, coupling, changes, zero_prompt_hold=zero_prompt_hold, held_flag=held_flag)
     events = []
     rank = {"dsc_first": {"dsc": 0, "smp": 1, "sym": 1},
             "dsc_last": {"dsc": 1, "smp": 0, "sym": 0},
@@ -619,7 +623,7 @@ def split_phases(lines):
 
 
 def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace_packet=None, trace=print,
-             zero_prompt_hold=False):
+             zero_prompt_hold=False, held_flag=False):
     """Return (records per phase per lane, expected register values after the case, blocks)."""
     split = {port: split_phases(streams.get(port, [])) for port in PORTS}
     phase_count = max(len(phases) for phases in split.values())
@@ -642,7 +646,7 @@ def run_case(streams, accesses, lanes=2, order="nominal", trace_lane=None, trace
         blocks.append(run_phase(phase_streams, lanes, loop_gain, coupling,
                                 changes if phase == phase_count - 1 else (), order,
                                 trace_lane if phase == phase_count - 1 else None, trace_packet, trace,
-                                zero_prompt_hold))
+                                zero_prompt_hold, held_flag))
     records = [[lane.records for lane in block.lanes] for block in blocks]
     return records, blocks[-1].registers(), blocks
 
@@ -765,10 +769,10 @@ def flatten(records_per_lane):
     return [(b0, b1, lane) for lane, records in enumerate(records_per_lane) for b0, b1 in records]
 
 
-def check_case(folder, lanes=2, trace_lane=None, trace_packet=None, zero_prompt_hold=False):
+def check_case(folder, lanes=2, trace_lane=None, trace_packet=None, zero_prompt_hold=False, held_flag=False):
     streams, expected, accesses = load_case(folder)
     records, registers, blocks = run_case(streams, accesses, lanes, trace_lane=trace_lane, trace_packet=trace_packet,
-                                          zero_prompt_hold=zero_prompt_hold)
+                                          zero_prompt_hold=zero_prompt_hold, held_flag=held_flag)
     problems = []
     if len(expected) != len(records):
         problems.append(f"rec.hex has {len(expected)} phases, the streams {len(records)}")
@@ -782,6 +786,8 @@ def check_case(folder, lanes=2, trace_lane=None, trace_packet=None, zero_prompt_
         if sorted(want) != got:
             problems.append(f"phase {phase}: rec.hex marks zero prompts at {sorted(want)}, the model has {got}")
     for access in accesses:
+        if access.address == ADDR_ID and not access.write and access.data != registers[ADDR_ID]:
+            problems.append(f"read of ID: file {access.data:#010x}, model {registers[ADDR_ID]:#010x}")
         if access.after and not access.write:
             value = registers.get(access.address)
             if value is None:
@@ -802,6 +808,8 @@ def main():
                        help="print every intermediate value of one packet (number in hex or decimal)")
     check.add_argument("--zero-prompt-hold", action="store_true",
                        help="apply release 1.1's zero-prompt rule (default: release 1.0's)")
+    check.add_argument("--held-flag", action="store_true",
+                       help="apply release 2.1's ID version 0x02 (with release 1.1's zero-prompt rule)")
     arguments = parser.parse_args()
 
     if arguments.command == "tables":
@@ -811,7 +819,11 @@ def main():
     trace_lane = trace_packet = None
     if arguments.trace:
         trace_lane, trace_packet = int(arguments.trace[0]), int(arguments.trace[1], 0)
-    problems = check_case(arguments.folder, arguments.lanes, trace_lane, trace_packet, arguments.zero_prompt_hold)
+    if arguments.held_flag and not arguments.zero_prompt_hold:
+        print("release 2.1 builds on release 1.1, so give --zero-prompt-hold with --held-flag")
+        return 1
+    problems = check_case(arguments.folder, arguments.lanes, trace_lane, trace_packet, arguments.zero_prompt_hold,
+                          arguments.held_flag)
     for problem in problems:
         print(problem)
     print(f"{arguments.folder}: {'MISMATCH' if problems else 'match'}")
