@@ -118,3 +118,31 @@ enable-share:
 	  echo "gate-level run: $$((SECONDS - start)) s, exit $$status"; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ENABLE_SHARE_BUILD)/sim.log
 	@python3 scripts/enable_share.py report $(ENABLE_SHARE_NETLIST) $(ENABLE_SHARE_BUILD)/sim.log
+
+# Release 2.1's held-flag cases on a netlist of the new RTL, with the kit's cell models, or with
+# NETLIST=rtl on its RTL together with the probe of the hold's capture cycle
+HELD_SOURCES = $(BUILD)/eco21/src
+HELD_RUN ?= +test=held_status +case=held_prompts
+HELD_THREADS ?= 4
+HELD_BUILD = $(BUILD)/held/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+ifeq ($(NETLIST),rtl)
+HELD_DUT = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))') \
+           $(HELD_SOURCES)/tb/held_capture_probe.sv --top held_capture_probe
+HELD_BUILD = $(BUILD)/held/rtl
+else
+HELD_DUT = -nospecify $(SIM_CELL_DIR)/sg13g2_udp.v -v $(SIM_CELL_DIR)/sg13g2_stdcell.v $(NETLIST)
+endif
+
+.PHONY: bench-netlist
+bench-netlist: $(HELD_SOURCES)/patched
+	@mkdir -p $(HELD_BUILD)
+	@echo "held-flag cases on $(NETLIST): $(HELD_RUN)"
+	@start=$$SECONDS; timeout 1800 poppy sim --threads $(HELD_THREADS) -DFUNCTIONAL $(SIM_MODELS) $(HELD_DUT) \
+	    $(HELD_SOURCES)/tb/moresca_trk_tb.sv --top moresca_trk_tb --seed 1 \
+	    $(HELD_RUN) +period_ns=8.138 > $(HELD_BUILD)/sim.log 2>&1; \
+	  status=$$?; grep -v -e '^- ' -e 'has no time unit' -e '^cycle [0-9]*: phase' $(HELD_BUILD)/sim.log | tail -n 60; \
+	  echo "held-flag run: $$((SECONDS - start)) s, exit $$status"; \
+	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(HELD_BUILD)/sim.log && \
+	  test "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^HELD CAPTURE' -e '^ *$$' $(HELD_BUILD)/sim.log | tail -n 1)" = "BENCH PASS"
+	@if [ "$(NETLIST)" = rtl ]; then grep -q '^HELD CAPTURE total: lane 0 [1-9][0-9]*, lane 1 [1-9]' $(HELD_BUILD)/sim.log \
+	    || { echo "bench-netlist: no hold met the capture cycle of a read in both lanes"; exit 1; }; fi
