@@ -25,6 +25,14 @@ sdc = ["constraints/moresca_trk_func.sdc"]
 name = "shift"
 sdc = ["constraints/moresca_trk_shift.sdc"]
 
+# Cut runs and windows that end before the sub-blocks, from their own cases
+[[extra_bench]]
+top = "moresca_trk3_survivors_tb"
+files = ["tb/moresca_trk3_survivors_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=cut_release +case=three_lanes/cut_release",
+            "+test=outside_window +case=three_lanes/outside_window"]
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
