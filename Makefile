@@ -207,21 +207,37 @@ lane-picture:
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
 # design; a low-power revision's port-register insertion against release 1.1's
-clocks:
+clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(1)/6_final.spef CORNER=$(2) \
+    $(LAYOUT_TCL) flow/report_clocks.tcl > $(3) 2>&1
+
+# Release 1.1's clock reports, written once for every revision compared with them
+REFERENCE_LAYOUTS = base_eco:moresca_trk_eco shrink_eco:moresca_trk_shrink_eco
+define REFERENCE_CLOCKS_RULE
+$(BUILD)/reports/clocks_$(2)_$(3).log: $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1)/6_final.odb \
+    $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1)/6_final.spef $(FUNC_SDC) flow/report_clocks.tcl \
+    flow/clock_plan.tcl flow/corner_libraries.tcl
+	@mkdir -p $(BUILD)/reports
+	$(call clock_report,$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1),$(3),$$@.tmp) \
+	    && grep -q '^clocks: PASS' $$@.tmp || { grep '^clocks:' $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach layout,$(REFERENCE_LAYOUTS),$(foreach corner,slow fast, \
+    $(eval $(call REFERENCE_CLOCKS_RULE,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))),$(corner)))))
+REFERENCE_REVISION = $(patsubst $(REPLACED_VARIANT):%,%,$(filter $(REPLACED_VARIANT):%,$(REFERENCE_LAYOUTS)))
+REFERENCE_CLOCK_LOGS = $(if $(REFERENCE_REVISION),$(foreach corner,slow fast,$(BUILD)/reports/clocks_$(REFERENCE_REVISION)_$(corner).log))
+
+clocks: $(REFERENCE_CLOCK_LOGS)
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
-	    ODB=$(RESULTS)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
-	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(REVISION)_$$corner.log 2>&1; \
+	    $(call clock_report,$(RESULTS),$$corner,$(BUILD)/reports/clocks_$(REVISION)_$$corner.log); \
 	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
 	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
 ifneq ($(REPLACED_VARIANT),)
-	for corner in slow fast; do \
-	    ODB=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) \
-	        SPEF=$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.spef CORNER=$$corner \
-	        $(LAYOUT_TCL) flow/report_clocks.tcl > $(BUILD)/reports/clocks_$(REPLACED_VARIANT)_$$corner.log 2>&1 || exit 1; \
+	for log in $(REFERENCE_CLOCK_LOGS); do \
+	    grep -q '^clocks: PASS' $$log || { echo "clocks: FAIL $$log of the replaced layout did not pass"; exit 1; }; \
 	done
-	python3 scripts/clock_insertion.py --reference $(BUILD)/reports/clocks_$(REPLACED_VARIANT)_{slow,fast}.log \
+	python3 scripts/clock_insertion.py --reference $(REFERENCE_CLOCK_LOGS) \
 	    --revision $(BUILD)/reports/clocks_$(REVISION)_{slow,fast}.log
 endif
 
