@@ -37,15 +37,29 @@ foreach clock_name {clk pclk} {
 }
 
 # Report the branch behind each lane's clock gate, and the inferred gates together
+# The gates are told apart by the registers behind them, not by name. Synthesis
+# infers a gate on a bank of at most SYNTH_GATE_MAX_BITS registers, while each
+# lane's own gate clocks the lane's whole engine of nearly a thousand.
+set inferred_bits_max [expr {[info exists ::env(SYNTH_GATE_MAX_BITS)] ? $::env(SYNTH_GATE_MAX_BITS) : 8}]
 set inferred {}
+set gated {}
+set lane_gates 0
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
-    if {![string match *u_gate* [get_full_name $gate]]} {
-        lappend inferred $gate
+    set loads [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]
+    set registers [register_clock_pins $loads]
+    if {![llength $registers]} {
+        lappend failures "clock gate [get_full_name $gate] reaches no register"
         continue
     }
-    set values [arrivals [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]]
+    if {[llength $registers] <= $inferred_bits_max} {
+        lappend inferred $gate
+        lappend gated {*}$registers
+        continue
+    }
+    incr lane_gates
+    set values [arrivals $loads]
     if {![llength $values]} {
-        lappend failures "clock gate [get_full_name $gate] reaches no register"
+        lappend failures "clock gate [get_full_name $gate] has no clock arrival at its registers"
         continue
     }
     lassign [spread $values] low mean high
@@ -53,12 +67,11 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
         $corner [get_full_name $gate] [llength $values] $low $high [expr {$high - $low}] \
         [arrivals [get_pins -of_objects $gate -filter "name == CLK"]]]
 }
+if {!$lane_gates} {
+    lappend failures "no clock gate drives more than $inferred_bits_max registers, so no lane gate was found"
+}
 
 if {[llength $inferred]} {
-    set gated {}
-    foreach gate $inferred {
-        lappend gated {*}[register_clock_pins [sequential_loads [get_pins -of_objects $gate -filter "name == GCLK"] 16]]
-    }
     lassign [spread [arrivals $gated]] low mean high
     puts [format "clocks: %s inferred gates %d, registers %d, insertion %.3f to %.3f ns, mean %.3f ns" \
         $corner [llength $inferred] [llength $gated] $low $high $mean]
