@@ -115,7 +115,6 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 $(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl
 	@rm -f $@
 ifneq ($(filter lp lp_shrink,$(VARIANT)),)
-$(RESULTS)/2_1_floorplan.odb: flow/scan_swap_gated.tcl
 $(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
 	@rm -f $@
 $(RESULTS)/5_1_grt.odb: flow/sram_input_buffers.tcl

@@ -5,8 +5,7 @@ export SYNTH_NETLIST_FILES = $(abspath $(dir $(DESIGN_CONFIG))/..)/build/lp/synt
 
 # Floorplan
 # The outlines are release 1.1's, so the core size and the strip stay the
-# two-lane block's. Each inferred gate takes scan_en as test enable.
-export POST_FLOORPLAN_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/scan_swap_gated.tcl
+# two-lane block's.
 
 # Placement
 # The gated netlist fills the kept outline to less than the freeze's 48 % and
