@@ -227,20 +227,37 @@ def main():
     table = []
     for label, expression, biases, want in queries:
         generator = random.Random(f'{arguments.seed} {label}')
-        group_masks = {}
-        forced = {}
+        # Each bias group takes its levels in a quarter of the patterns, and in a
+        # further share each of its nets alone is flipped, so that a net that decodes
+        # only part of the group differs from the query
+        members = {}
         for net, level, group in biases:
-            if group not in group_masks:
-                group_masks[group] = generator.getrandbits(width)
-            forced[net] = (level, group_masks[group])
+            members.setdefault(group, []).append((net, level))
+        order = list(range(width))
+        forced = {}
+        for group, nets in members.items():
+            generator.shuffle(order)
+            held = sum(1 << index for index in order[:width // 4])
+            share = max(4, (width // 4) // len(nets))
+            start = width // 4
+            for net, level in nets:
+                flipped = sum(1 << index for index in order[start:start + share])
+                start += share
+                forced[net] = (level, held, flipped)
+            for net, level in nets:
+                others = 0
+                for other, _ in nets:
+                    if other != net:
+                        others |= forced[other][2]
+                forced[net] = (level, held | others, forced[net][2])
         masks = {}
 
         def stimulus(net):
             if net not in masks:
                 value = generator.getrandbits(width)
                 if net in forced:
-                    level, mask = forced[net]
-                    value = (value & ~mask) | (mask if level else 0)
+                    level, same, flipped = forced[net]
+                    value = (value & ~same & ~flipped) | (same if level else 0) | (0 if level else flipped)
                 masks[net] = value
             return masks[net]
 
@@ -259,7 +276,7 @@ def main():
         for net in inverted:
             print(f'  inverted {label} {net} driver {netlist.driver.get(net)}')
             table.append(f'{label} inverted {net}')
-        if ones < width // 16 or ones > width - width // 16:
+        if ones < width // 64 or ones > width - width // 64:
             print(f'eco_nodes: FAIL {label} is true in {ones} of {width} patterns, too few to tell nets apart')
             status = 1
         if want == 'optional' and not (found or inverted):

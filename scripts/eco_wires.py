@@ -210,9 +210,14 @@ def command_prune(arguments):
                 if not segment or segment[0] not in ('Metal2', 'Metal3'):
                     continue
                 layer, a, b = segment
+                # Take a piece at least 1 um long, and keep the tap box inside it
+                if abs(a[0] - b[0]) + abs(a[1] - b[1]) < 1000:
+                    continue
+                margin_x = 300 if a[1] == b[1] else 0
+                margin_y = 300 if a[0] == b[0] else 0
                 for point in points:
-                    x = min(max(point[0], min(a[0], b[0])), max(a[0], b[0]))
-                    y = min(max(point[1], min(a[1], b[1])), max(a[1], b[1]))
+                    x = min(max(point[0], min(a[0], b[0]) + margin_x), max(a[0], b[0]) - margin_x)
+                    y = min(max(point[1], min(a[1], b[1]) + margin_y), max(a[1], b[1]) - margin_y)
                     cost = abs(x - point[0]) + abs(y - point[1])
                     if best is None or cost < best[0]:
                         best = (cost, layer, x, y, a[0] == b[0])
