@@ -7,7 +7,8 @@ SIM_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              tb/cells/sg13g2_slgcp_1.v
 
-# The two-lane block, its low-power revision (VARIANT lp or lp_shrink) on release 1.1's sources, or with
+# The two-lane block, its low-power revision (VARIANT lp or lp_shrink) on release 1.1's sources, its
+# metal-only change (VARIANT lp_eco or lp_shrink_eco) on release 2.1's sources, or with
 # DESIGN=moresca_trk3 the three-lane derivative on the same sources
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
@@ -24,6 +25,13 @@ SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE =
 SIM_BUILD = build/sim/$(VARIANT)
 BENCH_RUN ?= +test=edges +case=edges
+else ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))')
+SIM_SOURCES = $(BUILD)/eco21/src/patched
+SIM_BENCH = $(BUILD)/eco21/src/tb/moresca_trk_tb.sv
+SIM_TOP_DEFINE =
+SIM_BUILD = build/sim/$(VARIANT)
+BENCH_RUN ?= +test=held_status +case=held_prompts
 else
 SIM_RTL = $(sort $(wildcard rtl/*.v))
 SIM_SOURCES =
