@@ -49,7 +49,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
     signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
-    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco
+    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail
 
 all: place
 
@@ -312,7 +312,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=lp_shrink
 	$(MAKE) --no-print-directory lp-pin-identity > $(HANDOFF)/pin_identity_lp.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity_lp.txt; exit $$status
-	@echo "handoff: views of both revisions of releases 1.0, 1.1 and 2.0, and of the three-lane derivative, written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views VARIANT=lp_eco
+	$(MAKE) --no-print-directory handoff-views VARIANT=lp_shrink_eco
+	$(MAKE) --no-print-directory metal-pin-identity > $(HANDOFF)/pin_identity_lp_eco.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_identity_lp_eco.txt; exit $$status
+	@echo "handoff: views of both revisions of releases 1.0, 1.1, 2.0 and 2.1, and of the three-lane derivative, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -411,15 +415,17 @@ bench:
 # Sign-off of every release. Release 1.1 starts from release 1.0's routed
 # databases, so those two run in turn. The three-lane derivative and the
 # layouts of release 2.0 run beside them with their logs in $(BUILD)/logs.
-# Release 2.0's sign-off reads release 1.1's layouts, so it follows release
-# 1.1, with its two revisions side by side.
+# Releases 2.0 and 2.1 read release 1.1's layouts, so they follow release
+# 1.1, side by side, each with its two revisions side by side.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(REVISION).toml
 OWN_CHECKS = check-floorplan utilization clocks scan-shift $(if $(filter moresca_trk3,$(DESIGN)),fourstate)
 signoff:
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory held-sources
 	$(MAKE) --no-print-directory synth VARIANT=lp
+	$(MAKE) --no-print-directory synth VARIANT=lp_eco
 	@start=$$SECONDS; mkdir -p $(BUILD)/logs; \
 	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=4 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
 	{ $(MAKE) --no-print-directory final VARIANT=lp && $(MAKE) --no-print-directory final VARIANT=lp_shrink; } \
@@ -428,10 +434,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=6 || failed="$$failed 1.0"; \
 	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=6 || failed="$$failed 1.1"; \
 	wait $$low_power || { failed="$$failed 2.0"; tail -20 $(BUILD)/logs/layout-2.0.log; }; \
-	$(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=5 || failed="$$failed 2.0"; \
+	$(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-2.0.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory signoff-2.1 SIGNOFF_CORES=3 || failed="$$failed 2.1"; \
+	wait $$second || failed="$$failed 2.0"; \
+	cat $(BUILD)/logs/signoff-2.0.log; \
 	wait $$derivative || failed="$$failed 1.2"; \
 	cat $(BUILD)/logs/signoff-1.2.log; \
-	echo "signoff: releases 1.0, 1.1, 1.2 and 2.0 took $$(( (SECONDS - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 1.2, 2.0 and 2.1 took $$(( (SECONDS - start) / 60 )) min"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed releases:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs and own checks of every release finished"
 
@@ -538,12 +547,82 @@ metal-eco:
 	python3 scripts/chain_report.py --def $(RESULTS)/6_final.def $(METAL_LEFS) --reference $(METAL_START_CHAINS) \
 	    --out $(REPORTS)/scan_chains.rpt
 
+# Slack at the change's new endpoints, from the sign-off run's extraction, a
+# session for each mode and corner
+metal-slack:
+	@rm -f $(METAL_WORK)/slack.txt
+	endpoints="$$(python3 -c 'import json,sys; f = json.load(open(sys.argv[1]))["flags"]; \
+	    pins = [p for lane in f.values() for p in (lane["flop"] + "/D", lane["flop"] + "/SCD", lane["after"] + "/SCD")]; \
+	    pins += ["u_core_regs.cross_read_data[24]$$_DFFE_PP_/D", "u_apb_regs.prdata[8]$$_DFFE_PN0P_/D", \
+	             "u_apb_regs.prdata[9]$$_DFFE_PN0P_/D"]; \
+	    print(" ".join(p.replace("[", "\\[").replace("]", "\\]") for p in pins))' $(METAL_WORK)/changes.json)"; \
+	for mode in func shift; do for corner in slow fast; do \
+	    extraction=$(CORNER_NAME_slow); [ $$corner = fast ] && extraction=$(CORNER_NAME_fast); \
+	    ODB=$(RESULTS)/6_final.odb SDC=$(CURDIR)/constraints/moresca_trk_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        SPEF=$(SIGNOFF_OUT)/parasitics/$$extraction.spef \
+	        ENDPOINTS="$$endpoints" $(LAYOUT_TCL) flow/eco_slack.tcl > $(METAL_WORK)/slack_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(METAL_WORK)/slack_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^eco_slack:' $(METAL_WORK)/slack_$${mode}_$$corner.log >> $(METAL_WORK)/slack.txt; \
+	done; done
+	cat $(METAL_WORK)/slack.txt
+
+# The metal-only change's own checks must reject a node that the netlist lacks,
+# a branch on Metal4 and a chain that stops short of its scan output
+metal-checks-fail:
+	@mkdir -p $(BUILD)/metal_checks
+	python3 scripts/eco_nodes.py tests/cases/metal_eco/nodes.v $(SLOW_STDCELL_LIB) \
+	    --queries tests/cases/metal_eco/nodes_query.py > $(BUILD)/metal_checks/nodes.log; test $$? -eq 1
+	grep -q "FAIL no equal net for either" $(BUILD)/metal_checks/nodes.log
+	grep -q "equal both both " $(BUILD)/metal_checks/nodes.log
+	python3 scripts/eco_wires.py splice --def tests/cases/metal_eco/branch.def \
+	    --routed tests/cases/metal_eco/branch_routed.def --changes tests/cases/metal_eco/branch_changes.json \
+	    --out $(BUILD)/metal_checks/branch.def > $(BUILD)/metal_checks/splice.log; test $$? -eq 1
+	grep -q "FAIL net tap_net changes a shape on Via3 or above: Metal4" $(BUILD)/metal_checks/splice.log
+	python3 scripts/chain_report.py --def tests/cases/metal_eco/chains.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --reference tests/cases/metal_eco/chains_reference.rpt --out $(BUILD)/metal_checks/chains.rpt \
+	    > $(BUILD)/metal_checks/chains.log; test $$? -eq 1
+	grep -q "FAIL chain 1 from scan_in\[1\] ends at None" $(BUILD)/metal_checks/chains.log
+	grep -q "chain 0 on clk: 2 flip-flops" $(BUILD)/metal_checks/chains.log
+	@echo "metal-checks-fail: the missing node, the Metal4 branch and the broken chain were rejected"
+
 # Release 2.0's routed database as OpenROAD reads it, the start of the frozen comparison
 METAL_FROZEN_START = $(HANDOFF)/moresca_trk_lp$(if $(findstring shrink,$(VARIANT)),_shrink)/moresca_trk.odb
 ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
 $(METAL_FROZEN_START): $(METAL_START)/6_final.def flow/write_odb.tcl
 	$(MAKE) --no-print-directory $@ VARIANT=$(METAL_START_VARIANT)
 endif
+
+# Release 2.1: the metal-only change of both outlines on release 2.0's
+# layouts, signed off side by side, then the pin tables against releases 2.0
+# and 1.1 and between the outlines
+METAL_CHECKS = clocks scan-shift check-floorplan fourstate bench-netlist metal-slack
+signoff-2.1:
+	@failed=""; \
+	for variant in lp_eco lp_shrink_eco; do \
+	    $(MAKE) --no-print-directory metal-eco VARIANT=$$variant > $(BUILD)/logs/metal-eco-$$variant.log 2>&1 \
+	        || { failed="$$failed metal-eco-$$variant"; tail -20 $(BUILD)/logs/metal-eco-$$variant.log; }; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	    $(MAKE) --no-print-directory metal-signoff-variant VARIANT=lp_shrink_eco > $(BUILD)/logs/signoff-2.1-lp_shrink_eco.log 2>&1 & shrunk=$$!; \
+	    $(MAKE) --no-print-directory metal-signoff-variant VARIANT=lp_eco || failed="$$failed lp_eco"; \
+	    wait $$shrunk || failed="$$failed lp_shrink_eco"; \
+	    cat $(BUILD)/logs/signoff-2.1-lp_shrink_eco.log; \
+	    echo "own check: metal-pin-identity"; \
+	    $(MAKE) --no-print-directory metal-pin-identity || failed="$$failed metal-pin-identity"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff-2.1: failed:$$failed"; exit 1; fi
+
+metal-signoff-variant: $(METAL_FROZEN_START)
+	$(call signoff_and_checks,$(METAL_CHECKS),NETLIST=$(RESULTS)/6_final.v)
+
+LP_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_eco/6_final.def
+LP_SHRINK_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_shrink_eco/6_final.def
+metal-pin-identity:
+	python3 scripts/pin_identity.py --same-outline $(LP_DEF) $(LP_ECO_DEF)
+	python3 scripts/pin_identity.py --same-outline $(LP_SHRINK_DEF) $(LP_SHRINK_ECO_DEF)
+	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_ECO_DEF)
+	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_ECO_DEF)
+	python3 scripts/pin_identity.py $(LP_ECO_DEF) $(LP_SHRINK_ECO_DEF)
 
 # Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
 release-defs:
