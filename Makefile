@@ -49,7 +49,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
     signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
-    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail
+    clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail metal-picture
 
 all: place
 
@@ -546,6 +546,11 @@ metal-eco:
 	$(LAYOUT) do-6_report do-gds > $(METAL_WORK)/final.log 2>&1 || { tail -30 $(METAL_WORK)/final.log; exit 1; }
 	python3 scripts/chain_report.py --def $(RESULTS)/6_final.def $(METAL_LEFS) --reference $(METAL_START_CHAINS) \
 	    --out $(REPORTS)/scan_chains.rpt
+
+# Picture of the change: macros, spare groups, the cells in use and the changed nets' wires
+metal-picture:
+	DEF=$(RESULTS)/6_final.def CHANGES=$(METAL_WORK)/changes.json PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT)_change.png \
+	    klayout -zz -r scripts/eco_picture.py
 
 # Slack at the change's new endpoints, from the sign-off run's extraction, a
 # session for each mode and corner

@@ -10,14 +10,18 @@ interface specification. Rows 17 to 20 are the points of the three-lane
 derivative, found by reading its plan against the two-lane block. Rows P1
 to P4 are the faults found in the plan of the low-power revision (release
 2.0), by reading it against the released design's RTL, Liberty figures,
-runs and integration notes.
+runs and integration notes. Rows M1 to M4 are the faults found in the plan
+of the metal-only change (release 2.1), by reading it against the released
+register RTL, spare-cell script, ECO stage, interface specification and
+the low-power run record.
 
 Testbench runs are named by their test name. Flow runs record their
 figures in ``runs/``. Rows 1 to 16 were found and fixed on paper, and
 none of their covering runs had been made when they were written. The
 covering runs of rows 17 to 20 are those of release 1.2 (run record
-Three-lane derivative), and those of rows P1 to P4 are release 2.0's (run
-record Low-power revision).
+Three-lane derivative), those of rows P1 to P4 are release 2.0's (run
+record Low-power revision), and those of rows M1 to M4 are release 2.1's
+(run record Metal-only change).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +307,51 @@ The review also checked these parts of the plan and found them sound:
        gated pool.
      - ``make clocks`` on both revisions, and the enable-share run of the
        gated netlist.
+   * - M1
+     - A spare flip-flop has D, scan data and scan enable on its group's
+       tie-low net. Splicing only its scan data and output leaves scan
+       enable low, so it loads D during shift and breaks its chain. The
+       start layout's chain report still expects 456 or 457, so a spliced
+       chain of 458 is seen by nothing.
+     - high
+     - Every pin of the flip-flop moves (D, scan data, scan enable to
+       ``scan_en``, reset to the lane's reset, output). The flip-flop is
+       spliced beside a chain of 456, and the ECO writes its own chain
+       report from its DEF.
+     - ``make scan-shift`` on both ECO'd netlists with the ECO's chain
+       report, ``make check-floorplan`` on the ECO'd DEFs (chain trace and
+       lengths within one), and ``make metal-checks-fail``.
+   * - M2
+     - Release 1.1's ECO destroys the whole wire of each changed net, and
+       the router moves neighbours and clock trunks, so a tapped net that
+       release 2.0 routed on Metal4 or Metal5 loses those shapes, and a new
+       or removed Via3 changes Metal4.
+     - high
+     - A changed net keeps its wire and gains only its branch, tapped on a
+       Metal2 or Metal3 piece of its kept wire or at a pin. Every other net
+       is held as special wiring, and the branches are routed on Metal1 to
+       Metal3. A cut-back stops at a Via3.
+     - The map's listing of the changed nets with shapes on Via3 or above,
+       the splice's check that none of those shapes is added or moved, and
+       the sign-off's frozen check with ``base_layers`` and the held layers.
+   * - M3
+     - The core captures a read on ``access`` whatever the APB side does
+       later, and the crossing data have no APB reset, so an APB reset
+       during a read of ``LANE_STATUS`` clears ``held`` without returning
+       it. The specification said only that such an access is abandoned.
+     - medium
+     - The concurrency table states the outcome: the flag can be cleared
+       and not returned.
+     - ``held_apb_reset`` on the RTL, and ``held_status`` on both ECO'd
+       netlists (``make bench-netlist``).
+   * - M4
+     - Revision A's ``pclk`` mean insertion is 47 ps below release 1.1's
+       against a 50 ps band, and the ``ID`` re-wire sits beside the
+       ``pclk`` registers. Rerouted clock wires or new coupling can push it
+       out.
+     - medium
+     - ``clk`` and ``pclk`` with all their tree levels are held as special
+       wiring while the branches are routed, and the band stays against
+       release 1.1's.
+     - ``make clocks`` with the insertion band on both ECO'd layouts.
+

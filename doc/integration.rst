@@ -644,3 +644,118 @@ runs.
    * - ``spare_r1_c15``
      - 3266.88, 517.86
      - 3268.32, 434.70
+
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 replaces release 2.0 in either outline by a change in Metal1
+to Metal3 alone. The chip sees three changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What you see
+   * - ``LANE_STATUS`` bit 24, ``held``
+     - set when a sub-block of the lane took the previous angle for a zero
+       prompt, cleared by the core's capture of a read of that register
+       (interface specification, Held flag (release 2.1))
+   * - ``ID`` version
+     - 0x02, so ``ID`` reads 0x4D54_0202
+   * - Masks
+     - Metal1, Via1, Metal2, Via2 and Metal3 differ from release 2.0's
+       GDS; the base layers and Via3 up are release 2.0's (table below)
+
+Everything else is release 2.0's: cell name, ports, clocks, modes and port
+budgets, die, pins and pin order, placement and the clock tree. The pin
+tables equal release 2.0's and release 1.1's of the same outline, and
+revision B's kept edges equal revision A's (``make metal-pin-identity``,
+``build/handoff/pin_identity_lp_eco.txt``). Take the timing views,
+extraction, netlist, DEF and GDS from the release 2.1 set, since the new
+paths and the moved wires are in them.
+
+.. list-table:: Masks against release 2.0's GDS, ``scripts/mask_diff.py``
+   :header-rows: 1
+
+   * - Layers
+     - Revision A
+     - Revision B
+   * - Activ, GatPoly, Cont, pSD, nSD, NWell
+     - same
+     - same
+   * - Metal1 to Metal3 with Via1 and Via2
+     - differ (Metal2 559 µm², Metal3 1,870 µm² of changed area)
+     - differ (Metal2 663 µm², Metal3 1,555 µm² of changed area)
+   * - Via3 to TopMetal1
+     - same
+     - same
+
+Each lane's flag adds one scan flip-flop to a chain of 456 on ``clk``, so
+the chains hold 456 or 457 flip-flops as before. The scan protocol is
+unchanged.
+
+Of the 288 usable spare cells (the groups' 64 tie cells are not counted),
+revision A uses 29 and revision B 27, so 259 and 261 remain for a later
+change. The spare flip-flops of the other 30 groups are still free. The
+used cells are no longer ``dont_touch``.
+
+.. list-table:: Spare cells used by release 2.1, written by scripts/spare_usage.py
+   :header-rows: 1
+
+   * - Group
+     - Used in revision A
+     - Used in revision B
+   * - ``spare_r0_c02``
+     - and2, or2, flop
+     - and2, or2, flop
+   * - ``spare_r0_c03``
+     - buf
+     - none
+   * - ``spare_r0_c04``
+     - buf
+     - buf
+   * - ``spare_r0_c05``
+     - buf
+     - buf
+   * - ``spare_r0_c06``
+     - buf
+     - buf
+   * - ``spare_r0_c07``
+     - buf
+     - buf
+   * - ``spare_r0_c08``
+     - buf
+     - buf
+   * - ``spare_r0_c09``
+     - buf
+     - buf
+   * - ``spare_r0_c10``
+     - buf
+     - buf
+   * - ``spare_r0_c11``
+     - buf
+     - buf
+   * - ``spare_r0_c12``
+     - nor2, or2, buf, flop
+     - buf
+   * - ``spare_r0_c13``
+     - and2, buf
+     - buf
+   * - ``spare_r0_c14``
+     - or2, mux2, buf
+     - nor2, and2, or2, mux2, flop
+   * - ``spare_r0_c15``
+     - nand2, or2, mux2
+     - nand2, or2, mux2
+   * - ``spare_r1_c04``
+     - none
+     - buf
+   * - ``spare_r1_c13``
+     - buf
+     - buf
+   * - ``spare_r1_c14``
+     - buf
+     - or2
+   * - ``spare_r1_c15``
+     - nand2, or2, mux2
+     - nand2, or2, mux2

@@ -811,7 +811,8 @@ as the gating needs, synthesis reads
 constraints. Layout and sign-off use the released constraints unchanged.
 
 Each gate's test enable is ``scan_en``, so every flip-flop shifts. The
-floorplan hook moves it there from the tie that synthesis gives. The 16
+scan swap of the floorplan stage moves it there from the tie that
+synthesis gives. The 16
 chains keep their clock domains, 15 of 456 or 457 on ``clk`` and one of
 74 on ``pclk``.
 
@@ -836,3 +837,95 @@ MUX2 and buffer, their inputs on a tie-low cell, and a scan flip-flop on
 The 352 cells are about 1% of the netlist. The gates and ties are
 ``dont_touch``, and the flip-flops are left to the tree builder, so each
 already has a clock. The integration notes list the groups.
+
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 is the first change made in metal alone. It adds the ``held``
+bit (bit 24) to each lane's ``LANE_STATUS`` and raises the ``ID`` version
+to 0x02, as the interface specification describes under Held flag
+(release 2.1). The change is made on release 2.0's routed database of each
+outline with its spare cells, so the cells and their places, the clock
+tree, the ports, pins, pin order and outline, and Via3 with every mask
+above it stay as release 2.0 has them. Only Metal1, Via1, Metal2, Via2 and
+Metal3 change. The levels are ``moresca_trk_lp_eco`` and
+``moresca_trk_lp_shrink_eco`` (flow variants ``lp_eco`` and
+``lp_shrink_eco``), both under release 2.0's limits, so every target and
+the 50.0 mW goal hold unchanged.
+
+The new RTL is a patch on a copy of release 1.1's sources
+(``eco/held_status_rtl.patch``, ``make held-sources``). Each lane's flag is
+a flip-flop on ``clk``, reset by the lane's core reset, beside the lane in
+the layout. Its next state is ``hold | (held & ~read)``. ``hold`` is the
+CORDIC's start with a zero prompt, taken in the lane without the spine
+stages. ``read`` is the core's capture of a read of that lane's
+``LANE_STATUS`` (``access`` and not the write flag, on the lane's status
+decode), made at the core registers and sent west. The flag reaches the
+read capture of bit 24 on a direct wire, where two multiplexers select it
+on each lane's decode. The ``ID`` answer's bits 8 and 9 are changed in the
+``pclk`` logic of ``prdata``, a multiplexer to the tie-low net clearing bit
+8 and an OR gate setting bit 9 on the answer's node. Synthesis of this RTL
+serves the sign-off's comparisons.
+
+``make metal-eco`` performs the change in these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - Tap nodes (``scripts/eco_nodes.py``)
+     - Finds the nets of the hold condition, the access, the write flag,
+       each lane's status decode and the ``ID`` answer in release 2.0's
+       routed netlist by their function, in bit-parallel simulation of
+       2,048 patterns in which each query's sources take the queried
+       value, and each source alone the other value, in shares of the
+       patterns. Partial decodes therefore differ from the query.
+   * - Mapping (``scripts/eco_held_map.py``)
+     - Chooses each spare cell by query of the database, every tap at the
+       nearest pin of a net with room for one more load (Liberty's fanout
+       limit of 8), preferring nets without Via3 or higher shapes, and
+       writes the edits as a readable Tcl list.
+   * - Edits (``flow/eco_metal.tcl``)
+     - Moves the pins in the database and writes a DEF.
+   * - Cut-back (``scripts/eco_wires.py prune``)
+     - Cuts the branch of each moved pin back to the nearest junction or
+       kept pin, or to a Via3, whose wire then stays as a stub. It then
+       chooses each branch's tap on its net's kept wire, the Metal2 or
+       Metal3 piece of at least 1 µm nearest to the new pins, or the end
+       of a stub.
+   * - Branches (``flow/eco_branches.tcl``)
+     - In a scratch session every net that does not change is held as
+       special wiring, ``clk`` and ``pclk`` with all their tree levels
+       included. A net that gains a branch holds its own wire the same way
+       and keeps only its new pins and a pin on its tap, and the router
+       routes the branches on Metal1 to Metal3. The tie nets of the used
+       spare groups stay routed and may give way.
+   * - Splice (``scripts/eco_wires.py splice``)
+     - Adds each branch to its net's kept wire, drops the pieces that
+       double the kept wire, and fails on any shape of Via3 or above that
+       is added or moved.
+   * - Check (``flow/eco_final.tcl``)
+     - Counts the routing violations of the whole layout, which must be
+       none, and saves the database for the flow's last stages, which
+       write the final views and the GDS.
+   * - Chain report (``scripts/chain_report.py``)
+     - Traces the 16 chains from the ECO'd DEF, so that the scan shift and
+       the floorplan check read the spliced chains.
+
+Each lane's flip-flop is the spare in that lane's column beside a
+flip-flop of a chain of 456 on ``clk``. It is spliced there, so two
+chains reach 457 and all 15 stay within one of each other. Every pin of
+it moves: D to the next-state logic, scan data to the chain neighbour's
+output, scan enable to ``scan_en`` and reset to the lane's reset tree,
+and its output to the next flip-flop of the chain, the keep gate and the
+read path. The wires of about 2.7 mm from the core registers to lane 0
+and back get a spare buffer every 450 µm. ``eco/held_status_avoid.txt``
+lists the cells that the mapping leaves out, with the reason.
+
+These own checks run on each ECO'd layout beside its sign-off run:
+``make clocks`` against release 1.1's insertion, ``make scan-shift`` with
+the ECO's chain report, ``make check-floorplan`` in drop-in mode on the
+ECO'd DEF, the four-state check, ``make bench-netlist`` with the held-flag
+cases on the routed netlist, and ``make metal-slack`` at the new endpoints.
+

@@ -76,6 +76,25 @@ moresca_trk_lp,setup_slack_ns,0.886383
 moresca_trk_lp,synth_cells,36778
 moresca_trk_lp,timed_endpoints,49837
 moresca_trk_lp,wire_length_um,2.69113e+06
+moresca_trk_lp_eco,bench_chip_rate_multiple,26.14
+moresca_trk_lp_eco,bench_lanes,2
+moresca_trk_lp_eco,bench_subblock_cycles,156.68
+moresca_trk_lp_eco,bench_turnaround_cycles,28
+moresca_trk_lp_eco,cell_area_um2,791323
+moresca_trk_lp_eco,core_area_um2,2.81209e+06
+moresca_trk_lp_eco,core_aspect_ratio,4.02959
+moresca_trk_lp_eco,die_area_um2,2.87115e+06
+moresca_trk_lp_eco,excepted_endpoints,15254
+moresca_trk_lp_eco,exceptions,15
+moresca_trk_lp_eco,hold_slack_ns,0.043662
+moresca_trk_lp_eco,lane_chip_rate_multiple,13.07
+moresca_trk_lp_eco,max_delays_ns,8
+moresca_trk_lp_eco,period_ns,8.138
+moresca_trk_lp_eco,power_mw,42.2247
+moresca_trk_lp_eco,setup_slack_ns,0.886347
+moresca_trk_lp_eco,synth_cells,36652
+moresca_trk_lp_eco,timed_endpoints,49851
+moresca_trk_lp_eco,wire_length_um,2.70281e+06
 moresca_trk_lp_shrink,bench_chip_rate_multiple,26.14
 moresca_trk_lp_shrink,bench_lanes,2
 moresca_trk_lp_shrink,bench_subblock_cycles,156.68
@@ -95,6 +114,25 @@ moresca_trk_lp_shrink,setup_slack_ns,1.00657
 moresca_trk_lp_shrink,synth_cells,36778
 moresca_trk_lp_shrink,timed_endpoints,49838
 moresca_trk_lp_shrink,wire_length_um,2.69045e+06
+moresca_trk_lp_shrink_eco,bench_chip_rate_multiple,26.14
+moresca_trk_lp_shrink_eco,bench_lanes,2
+moresca_trk_lp_shrink_eco,bench_subblock_cycles,156.68
+moresca_trk_lp_shrink_eco,bench_turnaround_cycles,28
+moresca_trk_lp_shrink_eco,cell_area_um2,802213
+moresca_trk_lp_shrink_eco,core_area_um2,2.45581e+06
+moresca_trk_lp_shrink_eco,core_aspect_ratio,4.6142
+moresca_trk_lp_shrink_eco,die_area_um2,2.51385e+06
+moresca_trk_lp_shrink_eco,excepted_endpoints,15256
+moresca_trk_lp_shrink_eco,exceptions,15
+moresca_trk_lp_shrink_eco,hold_slack_ns,0.063381
+moresca_trk_lp_shrink_eco,lane_chip_rate_multiple,13.07
+moresca_trk_lp_shrink_eco,max_delays_ns,8
+moresca_trk_lp_shrink_eco,period_ns,8.138
+moresca_trk_lp_shrink_eco,power_mw,41.9273
+moresca_trk_lp_shrink_eco,setup_slack_ns,1.00657
+moresca_trk_lp_shrink_eco,synth_cells,36652
+moresca_trk_lp_shrink_eco,timed_endpoints,49852
+moresca_trk_lp_shrink_eco,wire_length_um,2.70131e+06
 moresca_trk_shrink,bench_chip_rate_multiple,26.14
 moresca_trk_shrink,bench_lanes,2
 moresca_trk_shrink,bench_subblock_cycles,156.68
