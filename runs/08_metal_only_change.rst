@@ -279,6 +279,94 @@ The worst scan-shift setup path is now the lane 0 flag's clear from
 times as well. The other registers' next states of the RTL comparison rest
 on 64 random runs of 20,000 cycles with no difference.
 
+Mutant survivors of the three-lane derivative
+---------------------------------------------
+
+The derivative's mutant check (default draw) left seven survivors, with
+26 of 30 and 17 of 20 caught. Two of them need traffic that no case of
+the main testbench sends: a cut symbol run whose later sub-blocks lie
+beyond the cut while the symbol memory is full, and a packet whose
+sub-blocks all lie past the end of its window while the window's beats
+are held back. The cases ``cut_release`` and ``outside_window`` (test
+cases, section Three-lane edge cases) send them, in a second testbench of
+the same top named under ``[[extra_bench]]`` in the derivative's
+sign-off configuration. Its two runs take under 0.1 s.
+
+.. code-block:: text
+
+   29,all,caught,"moresca_trk3_survivors_tb.test=cut_release,case=cut_release",...
+   BENCH FAIL MISMATCH lane 2 record 12 (packet 0x0321 sub-block 0): delay 0xcc2b, expected 0xce86; ...
+   110,control,caught,"moresca_trk3_survivors_tb.test=outside_window,case=outside_window",...
+   BENCH FAIL no progress for 30000 cycles: records 12/12/0 of 12/12/12, beats sent 555/24/21 of 832/24/21
+
+The other five change nothing that the interface specification lets you
+see at the ports. Each was applied to its own instance in a copy of the
+RTL, and the port outputs were compared with the unchanged RTL at every
+edge of ``clk`` and ``pclk`` in the twelve main runs and the two new ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no case can catch it
+   * - 3
+     - ``trk_reset_sync.v:14``, lane 1 ``stage1`` stuck at 1, so lane 1
+       leaves a core reset one ``clk`` cycle early
+     - Only lane 1's sample and symbol ready bits rise one cycle earlier
+       after a reset (cycle 13 instead of 14, and 14 instead of 15). The
+       specification asks for ready bits low while the reset lasts and
+       high within 16 cycles once a lane has room, and both timings meet
+       that. Every later output is the same.
+   * - 24
+     - ``trk_pipe.v:23``, lane 1's free-count return stage in the symbol
+       router is never reset
+     - Equivalent. The router's reset lasts at least two ``clk`` edges
+       after ``rst_n`` rises. At each of them the stage samples lane 1's
+       free counts, which the lane's own reset holds at 0, so the stage
+       holds 0 when the router starts.
+   * - 28
+     - ``trk_clock_gate.v:10``, SCE of lane 1's engine clock gate
+       inverted, so that gate stays open in functional mode
+     - Power only. The enable closes only when the lane is idle, and every
+       engine register that the next packet reads is loaded at the packet
+       load or the sub-block start, or holds still while the lane is idle.
+   * - 101
+     - ``trk_apb_regs.v:137``, ``(state == IDLE) & psel`` becomes
+       ``psel``, so the access held for the core is reloaded while
+       ``psel`` stays high
+     - APB holds the address, direction, data and strobes stable within a
+       transfer. Back-to-back transfers with ``psel`` held high (17 a run
+       in the new testbench) gave identical traces. A difference shows
+       only when ``paddr`` changes after the setup phase, which APB does
+       not allow.
+   * - 104
+     - ``trk_lane_control.v:263``, lane 1 ``read_slot_theta`` set in the
+       first slot of each sub-block
+     - Equivalent. The derotator loads its phase from theta at the
+       sub-block start, one cycle before that slot, and the extra capture
+       writes theta with its own value.
+
+.. list-table:: Mutant check of the derivative
+   :header-rows: 1
+
+   * - Run
+     - Caught, all
+     - Caught, control
+     - Lines, branches
+   * - Recorded run of release 1.2 (main testbench)
+     - 26 of 30
+     - 17 of 20
+     - 99.7%, 98.3%
+   * - ``--only design,bench,coverage,mutants`` with the second testbench
+     - 27 of 30
+     - 18 of 20
+     - 99.72%, 98.32%
+
+A release counts the main testbench alone, so its figures stay at 26 of
+30 and 17 of 20, which meet the bars of 85% and 70%. The gate-level
+simulation was not run with the second testbench.
+
 Not checked
 -----------
 

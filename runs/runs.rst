@@ -149,6 +149,38 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - 36,778 cells; 42.22 mW (A), 41.92 mW (B)
+   * - Metal-only change, first routing: branches with pin taps (revision A)
+     - spliced layout checked
+     - not run
+     - not run
+     - not run
+     - 0
+     - 12 violations at the taps
+     - 29 spare cells
+   * - Metal-only change, changed nets loaded as routed (both)
+     - spliced layout checked
+     - not run
+     - not run
+     - not run
+     - 0
+     - Metal4 pieces moved, rejected by the splice
+     - 29 (A), 27 (B) spare cells
+   * - Metal-only change, first tap search (both)
+     - sign-off without the decks
+     - -6.859 (A, from ``paddr``)
+     - not read
+     - +0.044 (A)
+     - 0
+     - 0
+     - equivalence failed on bit 24 of the read data
+   * - Metal-only change, recorded sign-off (layouts of 34f61b8)
+     - sign-off and own checks, SIGNOFF PASS for both
+     - +0.886 (A), +1.007 (B)
+     - 0
+     - +0.044 (A), +0.063 (B)
+     - 0
+     - 0
+     - 29 (A), 27 (B) spare cells; 42.22 mW (A), 41.93 mW (B)
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
