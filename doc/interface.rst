@@ -707,10 +707,11 @@ Held flag (release 2.1)
 
 From release 2.1, ``LANE_STATUS`` bit 24 of lane k, ``held``, tells
 software that lane k took the previous angle for a zero prompt (see
-Zero prompt (release 1.1)) since the flag was last read. The bit is set
-in the core cycle in which a sub-block of lane k starts its angle with
-a prompt that is zero in both components, whether or not the packet
-ends after it. It is cleared by a read of that lane's ``LANE_STATUS``,
+Zero prompt (release 1.1)) since the core last captured a read of that
+lane's ``LANE_STATUS``. The bit is set in the core cycle in which lane k
+starts the angle computation of a sub-block whose prompt is zero in both
+components, before that sub-block's record is sent, whether or not the
+packet ends after it. It is cleared by a read of that lane's ``LANE_STATUS``,
 in the core cycle in which the core captures the read; a write to
 ``LANE_STATUS``, which the core also captures, and a read of any other
 register leave it as it is. A read returns the bit as it was before the
@@ -766,7 +767,8 @@ Concurrent requests
      - The core may still capture the read, which clears ``held``, while
        the abandoned access returns nothing. The flag can then be lost:
        software that resets the APB side reads ``held`` as possibly lost
-       for every lane.
+       for every lane. A reset in the last ``pclk`` cycle before
+       ``pready`` would rise comes after the capture, so the flag is lost.
 
 Resets
 ------
