@@ -279,6 +279,35 @@ The worst scan-shift setup path is now the lane 0 flag's clear from
 times as well. The other registers' next states of the RTL comparison rest
 on 64 random runs of 20,000 cycles with no difference.
 
+Release run
+-----------
+
+``make release`` from a clean checkout of commit 5309402 with an empty
+build folder took 89 minutes on 15 cores, 80 of them for ``make signoff``
+of all five releases:
+
+.. code-block:: text
+
+   SIGNOFF PASS moresca_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_shrink: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_shrink_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_shrink_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_shrink: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: releases 1.0, 1.1, 1.2, 2.0 and 2.1 took 80 min
+   build/flow/results/ihp-sg13g2/moresca_trk/lp_eco/6_final.def: OK
+   build/flow/results/ihp-sg13g2/moresca_trk/lp_shrink_eco/6_final.def: OK
+   pins: PASS, 336 signal pins identical in the chip's frame and on their tracks
+   handoff: views of both revisions of releases 1.0, 1.1, 2.0 and 2.1, and of the three-lane derivative, written to build/handoff
+
+Every own check of every layout passed, ``make release-defs`` found all
+nine DEFs equal to their recorded runs (the ECO stage rebuilt both release
+2.1 layouts byte for byte), and the hand-off's slack comparison found 0
+of 12 figures more than 5 ps from sign-off's for each of the nine layouts.
+
 Mutant survivors of the three-lane derivative
 ---------------------------------------------
 
