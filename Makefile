@@ -378,11 +378,14 @@ $(addprefix $(VIEWS)/$(DESIGN).,gds def): $(VIEWS)/$(DESIGN).%: $(RESULTS)/6_fin
 	cp $< $@
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/$(DESIGN)_$(corner).spef: $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(corner)).spef ; @mkdir -p $(VIEWS) && cp $$< $$@))
 
+# The kit's LEF views, for the scripts that read a routed DEF
+LAYOUT_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)"
+
 # Database for OpenROAD, which cannot read the layout tool's newer schema
-$(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).def flow/write_odb.tcl
+$(VIEWS)/$(DESIGN).odb: $(VIEWS)/$(DESIGN).def flow/write_odb.tcl flow/read_layout.tcl
 	@mkdir -p $(HANDOFF)/logs
-	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" DEF=$< OUT=$@ \
+	$(LAYOUT_LEFS) DEF=$< OUT=$@ \
 	    openroad -no_splash -exit flow/write_odb.tcl > $(HANDOFF)/logs/$(REVISION)_odb.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_odb.log; rm -f $@; exit 1; }
 	grep '^write_odb:' $(HANDOFF)/logs/$(REVISION)_odb.log
@@ -509,8 +512,6 @@ METAL_START = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(METAL_START_VARIANT)
 METAL_START_CHAINS = $(FLOW_WORK)/reports/ihp-sg13g2/moresca_trk/$(METAL_START_VARIANT)/scan_chains.rpt
 METAL_WORK = $(BUILD)/eco21/$(VARIANT)
 METAL_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef)
-METAL_LAYOUT_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    MACRO_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)"
 metal-eco:
 	@test -n "$(filter lp_eco lp_shrink_eco,$(VARIANT))" || { echo "metal-eco: VARIANT must be lp_eco or lp_shrink_eco"; exit 1; }
 	@test -f $(METAL_START)/6_final.odb || { echo "metal-eco: run make final VARIANT=$(METAL_START_VARIANT) first"; exit 1; }
@@ -530,7 +531,7 @@ metal-eco:
 	python3 scripts/eco_wires.py prune --def $(METAL_WORK)/edited.def --changes $(METAL_WORK)/changes.json \
 	    --out $(METAL_WORK)/pruned.def --taps $(METAL_WORK)/taps.tcl > $(METAL_WORK)/prune.log; \
 	    status=$$?; grep 'nets cut back\|FAIL' $(METAL_WORK)/prune.log; test $$status -eq 0
-	$(METAL_LAYOUT_LEFS) PRUNED_DEF=$(METAL_WORK)/pruned.def BRANCHES=$(METAL_WORK)/branches.tcl THREADS=$(THREADS) \
+	$(LAYOUT_LEFS) DEF=$(METAL_WORK)/pruned.def BRANCHES=$(METAL_WORK)/branches.tcl THREADS=$(THREADS) \
 	    TAPS=$(METAL_WORK)/taps.tcl \
 	    DRC_REPORT=$(METAL_WORK)/branches_drc.rpt ROUTED_DEF=$(METAL_WORK)/branches.def \
 	    $(LAYOUT_TCL) flow/eco_branches.tcl > $(METAL_WORK)/branches.log 2>&1 || { tail -5 $(METAL_WORK)/branches.log; exit 1; }
@@ -538,7 +539,7 @@ metal-eco:
 	python3 scripts/eco_wires.py splice --def $(METAL_WORK)/pruned.def --routed $(METAL_WORK)/branches.def \
 	    --changes $(METAL_WORK)/changes.json --out $(METAL_WORK)/eco.def | tee $(METAL_WORK)/splice.log | tail -1; \
 	    test $${PIPESTATUS[0]} -eq 0
-	$(METAL_LAYOUT_LEFS) ECO_DEF=$(METAL_WORK)/eco.def THREADS=$(THREADS) DRC_REPORT=$(METAL_WORK)/eco_drc.rpt \
+	$(LAYOUT_LEFS) DEF=$(METAL_WORK)/eco.def THREADS=$(THREADS) DRC_REPORT=$(METAL_WORK)/eco_drc.rpt \
 	    OUT_ODB=$(RESULTS)/6_1_fill.odb \
 	    $(LAYOUT_TCL) flow/eco_final.tcl > $(METAL_WORK)/check.log 2>&1 || { tail -5 $(METAL_WORK)/check.log; exit 1; }
 	grep '^eco_final:' $(METAL_WORK)/check.log

@@ -1,11 +1,6 @@
 # Metal-only change: new branches routed on Metal1 to Metal3, every other wire held
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-read_def $::env(PRUNED_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 

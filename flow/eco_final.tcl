@@ -1,11 +1,6 @@
 # Metal-only change: the spliced layout checked and saved for the last stages
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-read_def $::env(ECO_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
@@ -19,7 +14,7 @@ while {[gets $report line] >= 0} {
     }
 }
 close $report
-puts "eco_final: $violations routing violations in $::env(ECO_DEF)"
+puts "eco_final: $violations routing violations in $::env(DEF)"
 if {$violations > 0} {
     error "eco_final: the spliced layout has $violations routing violations"
 }

@@ -1,11 +1,6 @@
 # Routed database for OpenROAD
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-read_def $::env(DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Check the design before writing it
 set block [ord::get_db_block]

@@ -80,7 +80,7 @@ def main():
     avoided = set(used)
     print(f'eco_map: {len(groups)} spare groups, {sum(len(cells) for cells in groups.values())} usable cells')
 
-    def take(kind, near, exclude_x=None):
+    def take(kind, near):
         """The free spare cell of a kind nearest to a point"""
         best = None
         for group, cells in groups.items():
@@ -108,20 +108,25 @@ def main():
                 return instance, pin
         return None
 
-    def scan_source(net):
-        """The flip-flop output behind buffers and inverter pairs"""
+    buffers = ('sg13g2_buf', 'sg13g2_dlygate')
+
+    def source_of(net, through):
+        """The driver behind the cells named in through, or None behind an odd count of inverters"""
         inverted = False
         for _ in range(40):
             found = driver_of(net)
             if found is None or found[0] == 'PIN':
                 return found
             master = layout.components[found[0]][0]
-            if master.startswith(('sg13g2_buf', 'sg13g2_dlygate', 'sg13g2_inv')):
-                inverted ^= master.startswith('sg13g2_inv')
-                net = net_of[(found[0], 'A')]
-                continue
-            return None if inverted else found
+            if not master.startswith(through):
+                return None if inverted else found
+            inverted ^= master.startswith('sg13g2_inv')
+            net = net_of[(found[0], 'A')]
         return None
+
+    def scan_source(net):
+        """The flip-flop output behind buffers and inverter pairs"""
+        return source_of(net, buffers + ('sg13g2_inv',))
 
     flops = [name for name, (master, _, _) in layout.components.items()
              if master.startswith('sg13g2_sdfrbpq') and not name.startswith('spare_')]
@@ -164,19 +169,23 @@ def main():
     def gain(net):
         gained[net] = gained.get(net, 0) + 1
 
-    # Choose each tap: the net among the node's copies with a pin nearest to a point
-    def tap(label, near, kind='equal', source=None):
+    # The pin nearest to a point among some nets, on a net without Via3 or higher shapes where one has it
+    def nearest_pin(nets, near, inputs_only=False):
         best = None
-        for net in nodes.get((label, kind), []):
-            if not has_room(net) or (source and tree_root(net) != source):
-                continue
+        for net in nets:
             high = high_shapes(layout.routing(net))
             for instance, pin in layout.connections(net):
-                if instance == 'PIN':
+                if instance == 'PIN' or (inputs_only and direction(instance, pin) != 'INPUT'):
                     continue
                 cost = distance(centre(instance), near) + (10 ** 9 if high else 0)
                 if best is None or cost < best[0]:
                     best = (cost, net, instance, pin)
+        return best
+
+    # Choose each tap: the net among the node's copies with a pin nearest to a point
+    def tap(label, near, kind='equal', source=None):
+        best = nearest_pin([net for net in nodes.get((label, kind), [])
+                            if has_room(net) and not (source and tree_root(net) != source)], near)
         if best is None:
             raise SystemExit(f'eco_map: FAIL no {kind} net for {label} with room for a load')
         gain(best[1])
@@ -184,30 +193,12 @@ def main():
 
     def tree_root(net):
         """The driver behind the buffers of a tree net"""
-        for _ in range(40):
-            found = driver_of(net)
-            if found is None or found[0] == 'PIN':
-                return found
-            master = layout.components[found[0]][0]
-            if not master.startswith(('sg13g2_buf', 'sg13g2_dlygate')):
-                return found
-            net = net_of[(found[0], 'A')]
-        return None
+        return source_of(net, buffers)
 
     def tree_tap(net, pin_name, near):
         """The nearest pin of a net of the same buffer tree, on a net without Via3 or higher shapes"""
-        root = tree_root(net)
-        best = None
-        for candidate in tree_nets.setdefault(pin_name, {}).get(root, []):
-            if not has_room(candidate):
-                continue
-            high = high_shapes(layout.routing(candidate))
-            for instance, pin in layout.connections(candidate):
-                if instance == 'PIN' or direction(instance, pin) != 'INPUT':
-                    continue
-                cost = distance(centre(instance), near) + (10 ** 9 if high else 0)
-                if best is None or cost < best[0]:
-                    best = (cost, candidate, instance, pin)
+        candidates = tree_nets.setdefault(pin_name, {}).get(tree_root(net), [])
+        best = nearest_pin([candidate for candidate in candidates if has_room(candidate)], near, inputs_only=True)
         if best is None:
             raise SystemExit(f'eco_map: FAIL no net of the tree of {net} has room for a load')
         gain(best[1])
@@ -225,14 +216,8 @@ def main():
         tree_nets[pin_name] = grouped
 
     def tap_net(net, near):
-        best = None
-        for instance, pin in layout.connections(net):
-            if instance == 'PIN':
-                continue
-            cost = distance(centre(instance), near)
-            if best is None or cost < best[0]:
-                best = (cost, instance, pin)
-        return net, (best[1], best[2])
+        best = nearest_pin([net], near)
+        return net, (best[2], best[3])
 
     # Edits: connections moved and nets created
     moves = []          # (instance, pin, old net, new net)
@@ -365,7 +350,6 @@ def main():
         flags[lane].update({'status': status_net, 'clear_gate': clear, 'keep': keep})
 
     # Read path: bit 24 takes each lane's flag at its LANE_STATUS address
-    previous_net, previous_tap = read_net, None
     for lane in range(2):
         mux = take('mux2', capture_point)
         flags[lane]['mux'] = mux
