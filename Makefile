@@ -5,7 +5,8 @@ VARIANT ?= base
 BUILD := build
 
 # The two-lane block of releases 1.0 and 1.1, its low-power revision of
-# release 2.0 (VARIANT lp or lp_shrink), or the three-lane derivative
+# release 2.0 (VARIANT lp or lp_shrink), its speed grade of release 3.0
+# (VARIANT fast or fast_shrink), or the three-lane derivative
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
   DESIGN_JSON ?= designs/moresca_trk3.json
@@ -19,6 +20,10 @@ else ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
   DESIGN_JSON ?= designs/moresca_trk_lp_eco.json
   FLOW_CONFIG = flow/moresca_trk_lp.mk
   SYNTH_DIR = $(BUILD)/lp_eco/synth
+else ifneq ($(filter fast fast_shrink,$(VARIANT)),)
+  DESIGN_JSON ?= designs/moresca_trk_fast.json
+  FLOW_CONFIG = flow/moresca_trk_fast.mk
+  SYNTH_DIR = $(BUILD)/fast/synth
 else
   DESIGN_JSON ?= design.json
   FLOW_CONFIG = flow/config.mk
@@ -34,7 +39,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FUNC_SDC = constraints/moresca_trk_func.sdc
+RELEASE_SDC = constraints/moresca_trk_func.sdc
+FUNC_SDC = $(if $(filter fast fast_shrink,$(VARIANT)),constraints/moresca_trk_fast_func.sdc,$(RELEASE_SDC))
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) is missing))
 
 FLOW_WORK = $(CURDIR)/$(BUILD)/flow
@@ -42,7 +48,7 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(findstring shrink,$(VARIANT)),_shrink)_power.toml
+POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(findstring shrink,$(VARIANT)),_shrink)_power.toml
 
 include tools/tools.mk
 
@@ -67,7 +73,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
 # register bank but those that the clock check groups with an SRAM or a port
 LP_UNGATED = $(BUILD)/lp/ungated_registers.txt
 LP_SYNTH_SDC = constraints/moresca_trk_lp_synthesis.sdc
-ifneq ($(filter lp lp_shrink lp_eco lp_shrink_eco,$(VARIANT)),)
+ifneq ($(filter lp lp_shrink lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT)),)
 SYNTH_GATING = SYNTH_UNGATED=$(LP_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
 $(SYNTH_NETLIST): $(LP_UNGATED) $(LP_SYNTH_SDC)
 endif
@@ -78,7 +84,7 @@ $(LP_UNGATED): $(BUILD)/eco/synth/moresca_trk.v flow/ungated_registers.tcl flow/
 	grep '^ungated_registers:' $(BUILD)/lp/ungated_registers.log
 
 # The derivative's RTL is release 1.1's patched copy
-$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/patched ;
+$(ECO_SRC)/rtl/%.v: | $(ECO_SRC)/patched ;
 
 # Release 2.1: the held flag and ID version 0x02, patched onto a copy of
 # release 1.1's patched sources, so that releases 1.0 to 2.0 keep theirs.
@@ -92,7 +98,7 @@ $(ECO21_SRC)/patched: $(ECO_SRC)/patched $(ECO21_PATCHES)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO21_SRC)/
 	for patch in $(ECO21_PATCHES); do patch -s -d $(ECO21_SRC) -p1 < $$patch || exit 1; done
 	touch $@
-$(ECO21_SRC)/rtl/%.v: $(ECO21_SRC)/patched ;
+$(ECO21_SRC)/rtl/%.v: | $(ECO21_SRC)/patched ;
 
 # Netlist and constraints for the flow, which then runs from its first stage
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -114,7 +120,7 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	@rm -f $@
 $(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl
 	@rm -f $@
-ifneq ($(filter lp lp_shrink,$(VARIANT)),)
+ifneq ($(filter lp lp_shrink fast fast_shrink,$(VARIANT)),)
 $(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
 	@rm -f $@
 $(RESULTS)/5_1_grt.odb: flow/sram_input_buffers.tcl
@@ -159,8 +165,12 @@ check-placed-fails:
 	grep -q "FAIL SDC: .*no_such_port" $(BUILD)/unmatched_constraint.log
 	@echo "check-placed-fails: the unmatched constraint was rejected"
 
-# Release 1.1's layout that a low-power revision replaces, empty for the others
-REPLACED_VARIANT = $(if $(filter lp lp_eco,$(VARIANT)),base_eco,$(if $(filter lp_shrink lp_shrink_eco,$(VARIANT)),shrink_eco))
+# Release 1.1's layout that a low-power revision replaces, release 2.1's for
+# the speed grade, empty for the others
+REPLACED_VARIANT = $(if $(filter lp lp_eco,$(VARIANT)),base_eco,$(if $(filter lp_shrink lp_shrink_eco,$(VARIANT)),shrink_eco,$(if \
+    $(filter fast,$(VARIANT)),lp_eco,$(if $(filter fast_shrink,$(VARIANT)),lp_shrink_eco))))
+# Release 1.1's layout of the same outline, whose insertion the chip's tree is balanced against
+INSERTION_VARIANT = $(if $(filter fast fast_shrink,$(VARIANT)),$(if $(findstring shrink,$(VARIANT)),shrink_eco,base_eco),$(REPLACED_VARIANT))
 
 # Floorplan and scan targets; a low-power revision keeps release 1.1's outline
 DROP_IN_DEF = $(if $(REPLACED_VARIANT),$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.def)
@@ -206,33 +216,33 @@ lane-picture:
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
 # design; a low-power revision's port-register insertion against release 1.1's
-clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(FUNC_SDC) SPEF=$(1)/6_final.spef CORNER=$(2) \
+clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(4) SPEF=$(1)/6_final.spef CORNER=$(2) \
     $(LAYOUT_TCL) flow/report_clocks.tcl > $(3) 2>&1
 
 # Release 1.1's clock reports, written once for every revision compared with them
 REFERENCE_LAYOUTS = base_eco:moresca_trk_eco shrink_eco:moresca_trk_shrink_eco
 define REFERENCE_CLOCKS_RULE
 $(BUILD)/reports/clocks_$(2)_$(3).log: $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1)/6_final.odb \
-    $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1)/6_final.spef $(FUNC_SDC) flow/report_clocks.tcl \
+    $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1)/6_final.spef $(RELEASE_SDC) flow/report_clocks.tcl \
     flow/clock_plan.tcl flow/corner_libraries.tcl
 	@mkdir -p $(BUILD)/reports
-	$(call clock_report,$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1),$(3),$$@.tmp) \
+	$(call clock_report,$(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(1),$(3),$$@.tmp,$(RELEASE_SDC)) \
 	    && grep -q '^clocks: PASS' $$@.tmp || { grep '^clocks:' $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 endef
 $(foreach layout,$(REFERENCE_LAYOUTS),$(foreach corner,slow fast, \
     $(eval $(call REFERENCE_CLOCKS_RULE,$(word 1,$(subst :, ,$(layout))),$(word 2,$(subst :, ,$(layout))),$(corner)))))
-REFERENCE_REVISION = $(patsubst $(REPLACED_VARIANT):%,%,$(filter $(REPLACED_VARIANT):%,$(REFERENCE_LAYOUTS)))
+REFERENCE_REVISION = $(patsubst $(INSERTION_VARIANT):%,%,$(filter $(INSERTION_VARIANT):%,$(REFERENCE_LAYOUTS)))
 REFERENCE_CLOCK_LOGS = $(if $(REFERENCE_REVISION),$(foreach corner,slow fast,$(BUILD)/reports/clocks_$(REFERENCE_REVISION)_$(corner).log))
 
 clocks: $(REFERENCE_CLOCK_LOGS)
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
-	    $(call clock_report,$(RESULTS),$$corner,$(BUILD)/reports/clocks_$(REVISION)_$$corner.log); \
+	    $(call clock_report,$(RESULTS),$$corner,$(BUILD)/reports/clocks_$(REVISION)_$$corner.log,$(FUNC_SDC)); \
 	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
 	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
-ifneq ($(REPLACED_VARIANT),)
+ifneq ($(INSERTION_VARIANT),)
 	for log in $(REFERENCE_CLOCK_LOGS); do \
 	    grep -q '^clocks: PASS' $$log || { echo "clocks: FAIL $$log of the replaced layout did not pass"; exit 1; }; \
 	done
@@ -280,10 +290,10 @@ pin-identity-fails:
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 REVISION_LETTER = $(if $(findstring shrink,$(VARIANT)),B,A)
-VIEW_RELEASE = $(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0)))
-VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE)))
+VIEW_RELEASE = $(if $(filter fast%,$(VARIANT)),3.0,$(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0))))
+VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )$(if $(filter fast%,$(VARIANT)),speed grade )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE)))
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -671,9 +681,9 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(FROZEN_RTL) $(wildcard tb/*.sv tb/cells/*.v
 	touch $@
 
 eco-synth: $(BUILD)/eco/synth/moresca_trk.v
-$(BUILD)/eco/synth/moresca_trk.v: $(ECO_SRC)/patched $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+$(BUILD)/eco/synth/moresca_trk.v: $(ECO_SRC)/patched $(ECO_DESIGN) $(RELEASE_SDC) tools/synth.tcl
 	@mkdir -p $(BUILD)/eco/synth
-	$(SYNTHESIZE) $(BUILD)/eco/synth $(THREADS) $(FUNC_SDC) $(ECO_RTL) > $(BUILD)/eco/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) $(BUILD)/eco/synth $(THREADS) $(RELEASE_SDC) $(ECO_RTL) > $(BUILD)/eco/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/synth/synth.log; exit 1; }
 
 # Fan-in cones of the changed registers, the same edits for both revisions
@@ -733,3 +743,53 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff
 
 include tools/sim.mk
+
+# Worst port-path slack of each interface from the sign-off run's extraction,
+# setup at the slow corner and hold at the fast one, a session for each
+.PHONY: port-slack port-insertion port-insertion-fails
+PORT_SLACK = $(BUILD)/port_slack
+define PORT_SLACK_RULE
+$(PORT_SLACK)/$(REVISION)_$(1).txt: $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(1)).spef $(FUNC_SDC) \
+    flow/port_slack.tcl flow/corner_libraries.tcl
+	@mkdir -p $(PORT_SLACK)
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(1)).spef SDC=$(CURDIR)/$(FUNC_SDC) \
+	    CORNER=$(1) OUT=$$@ $(LAYOUT_TCL) flow/port_slack.tcl > $(PORT_SLACK)/$(REVISION)_$(1).log 2>&1 \
+	    || { grep '^port_slack: FAIL' $(PORT_SLACK)/$(REVISION)_$(1).log || tail -5 $(PORT_SLACK)/$(REVISION)_$(1).log; \
+	         rm -f $$@; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call PORT_SLACK_RULE,$(corner))))
+
+port-slack: $(PORT_SLACK)/$(REVISION)_slow.txt $(PORT_SLACK)/$(REVISION)_fast.txt
+	cat $^
+
+# Those slacks less the change of port-register insertion against release
+# 1.1's layout of the same outline; negative figures fail for release 3.0
+PORT_REFERENCE = moresca_trk$(if $(findstring shrink,$(VARIANT)),_shrink)_eco
+port-insertion:
+	@test -n "$(filter lp lp_shrink lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT))" \
+	    || { echo "port-insertion: VARIANT must be a layout of release 2.0, 2.1 or 3.0"; exit 1; }
+	$(MAKE) --no-print-directory port-slack VARIANT=$(VARIANT)
+	python3 scripts/port_insertion.py --slow $(PORT_SLACK)/$(REVISION)_slow.txt --fast $(PORT_SLACK)/$(REVISION)_fast.txt \
+	    --reference $(foreach corner,slow fast,$(BUILD)/reports/clocks_$(PORT_REFERENCE)_$(corner).log) \
+	    --revision $(foreach corner,slow fast,$(BUILD)/reports/clocks_$(REVISION)_$(corner).log) \
+	    $(if $(filter fast fast_shrink,$(VARIANT)),--require-positive) | tee $(PORT_SLACK)/$(REVISION)_insertion.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The comparison must reject a port-register insertion moved by 0.5 ns and a
+# missing port path, and the slack session an interface without a timed path
+PORT_CASES = tests/cases/port_insertion
+port-insertion-fails:
+	@mkdir -p $(PORT_SLACK)
+	python3 scripts/port_insertion.py --slow $(PORT_CASES)/slack_slow.txt --fast $(PORT_CASES)/slack_fast.txt \
+	    --reference $(PORT_CASES)/clocks_reference.log --revision $(PORT_CASES)/clocks_moved.log --require-positive \
+	    > $(PORT_SLACK)/moved.log; test $$? -eq 1
+	grep -q "^FAIL west input hold figure -0.457 ns is negative" $(PORT_SLACK)/moved.log
+	python3 scripts/port_insertion.py --slow $(PORT_CASES)/slack_slow.txt --fast $(PORT_CASES)/slack_fast_missing.txt \
+	    --reference $(PORT_CASES)/clocks_reference.log --revision $(PORT_CASES)/clocks_reference.log \
+	    > $(PORT_SLACK)/missing.log; test $$? -eq 1
+	grep -q "^FAIL .*slack_fast_missing.txt has no east output hold path" $(PORT_SLACK)/missing.log
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CURDIR)/$(PORT_CASES)/no_apb_output.sdc CORNER=slow \
+	    OUT=$(CURDIR)/$(PORT_SLACK)/no_apb_output.txt $(LAYOUT_TCL) flow/port_slack.tcl > $(PORT_SLACK)/no_apb_output.log 2>&1; \
+	    test $$? -eq 1
+	grep -q "^port_slack: FAIL east output has no constrained setup path" $(PORT_SLACK)/no_apb_output.log
+	@echo "port-insertion-fails: the moved insertion, the missing port path and the untimed interface were rejected"

@@ -54,10 +54,15 @@ proc register_clock_pins {pins} {
 }
 
 # Return the clock pins of the registers that read an SRAM's outputs or feed its inputs
+# With SRAM_LEAD_CAPTURE set to 1, only the registers that read the outputs count.
 proc sram_neighbours {macro} {
-    set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
     set outputs [get_pins -of_objects $macro -filter "direction == output"]
-    return [register_clock_pins [concat [sequential_drivers $inputs 4] [sequential_loads $outputs 4]]]
+    set registers [sequential_loads $outputs 4]
+    if {!([info exists ::env(SRAM_LEAD_CAPTURE)] && $::env(SRAM_LEAD_CAPTURE))} {
+        set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+        set registers [concat [sequential_drivers $inputs 4] $registers]
+    }
+    return [register_clock_pins $registers]
 }
 
 # Return the clock pins of the registers at the given data ports, reached

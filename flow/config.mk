@@ -42,7 +42,7 @@ export CORE_HEIGHT_UM ?= 835.38
 export SHRINK_UM ?= 105.84
 export MARGIN_X_UM = 4.80
 export MARGIN_Y_UM = 7.56
-ifneq ($(filter shrink lp_shrink,$(FLOW_VARIANT)),)
+ifneq ($(filter %shrink,$(FLOW_VARIANT)),)
   CORE_HEIGHT_NOW := $(shell echo "$(CORE_HEIGHT_UM) - $(SHRINK_UM)" | bc)
 else
   CORE_HEIGHT_NOW := $(CORE_HEIGHT_UM)

@@ -31,6 +31,37 @@ foreach clock_name {clk pclk} {
     puts "clocks: $clock_name drove [llength $loads] pins, now $groups buffers"
 }
 
+# Upsize the first levels of a clock's trunk
+# These buffers drive the longest clock wires, and the tree builder sizes some
+# of them sg13g2_buf_8. Each level taken to sg13g2_buf_16 moves every register
+# alike by 35 to 40 ps at the slow corner, which is how a level whose tree comes
+# out late reaches the insertion that the chip's tree is balanced against.
+if {[info exists ::env(CLOCK_TRUNK)]} {
+    foreach {clock_name levels} $::env(CLOCK_TRUNK) {
+        set nets [list [$block findNet $clock_name]]
+        set resized 0
+        for {set level 0} {$level < $levels} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {![string match sg13g2_buf_* $master]} continue
+                    if {$master ne "sg13g2_buf_16"} {
+                        replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+                        incr resized
+                    }
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+            set nets $next
+        }
+        puts "clocks: $clock_name trunk, $resized buffers of its first $levels levels upsized"
+    }
+    estimate_parasitics -placement
+}
+
 # Delay each clock at its root until its port registers reach the insertion
 # that the chip's tree is balanced against, for a revision that replaces a
 # released layout. Root buffers move every register alike, so skew and SRAM
@@ -60,7 +91,10 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 # Delay the clock of each SRAM that leads its registers by more than 0.4 ns
 # The tree builder balances the SRAMs' internal clock latency, so the queue SRAMs
 # arrive about 0.7 ns ahead of their registers. The target window is 0 to 0.5 ns,
-# and 0.4 leaves room for the change from estimated to extracted wires.
+# and 0.4 leaves room for the change from estimated to extracted wires. A level
+# with another window sets SRAM_LEAD_RAISE_BELOW and SRAM_LEAD_DELAY_ABOVE.
+set raise_below [expr {[info exists ::env(SRAM_LEAD_RAISE_BELOW)] ? $::env(SRAM_LEAD_RAISE_BELOW) : 0.15}]
+set delay_above [expr {[info exists ::env(SRAM_LEAD_DELAY_ABOVE)] ? $::env(SRAM_LEAD_DELAY_ABOVE) : 0.4}]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 foreach macro [get_cells -filter "is_memory == 1" *] {
@@ -73,7 +107,7 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
     # drives it, and a buffer left with no load is removed.
     for {set raised 0} {$raised < 3} {incr raised} {
         set lead [sram_lead $neighbours $clock_pin]
-        if {$lead >= 0.15} break
+        if {$lead >= $raise_below} break
         set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
         if {[llength $driver] != 1} break
         set buffer [get_cells -of_objects $driver]
@@ -96,7 +130,7 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
     }
     for {set added 0} {$added < 8} {incr added} {
         set lead [sram_lead $neighbours $clock_pin]
-        if {$lead <= 0.4} break
+        if {$lead <= $delay_above} break
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
             -buffer_name sram_clock_delay -net_name sram_clock_delay
         estimate_parasitics -placement

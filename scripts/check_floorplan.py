@@ -289,7 +289,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "lp_eco", "lp_shrink_eco"])
+    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "lp_eco", "lp_shrink_eco", "fast", "fast_shrink"])
     parser.add_argument("--drop-in", help="routed DEF of the layout that this one replaces")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the flow placed")
     parser.add_argument("--chains", required=True, help="the stitching step's chain report")

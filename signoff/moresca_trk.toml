@@ -1,6 +1,6 @@
 # Moresca-TRK sign-off, first revision
 
-include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_power.toml"]
+include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_modes.toml", "signoff/moresca_trk_power.toml"]
 design = "design.json"
 
 [files]

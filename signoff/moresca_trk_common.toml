@@ -2,14 +2,6 @@
 
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/moresca_trk_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/moresca_trk_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

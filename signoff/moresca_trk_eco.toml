@@ -1,6 +1,6 @@
 # Moresca-TRK sign-off, first revision after the zero-prompt ECO
 
-include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_power.toml",
+include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_modes.toml", "signoff/moresca_trk_power.toml",
            "signoff/moresca_trk_eco_frozen.toml"]
 design = "eco/design.json"
 

@@ -1,6 +1,6 @@
 # Moresca-TRK sign-off, low-power revision in revision B's outline
 
-include = ["signoff/moresca_trk_lp.limits.toml", "signoff/moresca_trk_common.toml",
+include = ["signoff/moresca_trk_lp.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_modes.toml",
            "signoff/moresca_trk_lp_shrink_power.toml"]
 design = "designs/moresca_trk_lp.json"
 

@@ -1,6 +1,6 @@
 # Moresca-TRK sign-off, second revision
 
-include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_shrink_power.toml"]
+include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_modes.toml", "signoff/moresca_trk_shrink_power.toml"]
 design = "design.json"
 
 [files]

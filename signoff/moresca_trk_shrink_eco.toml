@@ -1,6 +1,6 @@
 # Moresca-TRK sign-off, second revision after the zero-prompt ECO
 
-include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_shrink_power.toml",
+include = ["signoff/moresca_trk.limits.toml", "signoff/moresca_trk_common.toml", "signoff/moresca_trk_modes.toml", "signoff/moresca_trk_shrink_power.toml",
            "signoff/moresca_trk_shrink_eco_frozen.toml"]
 design = "eco/design.json"
 
