@@ -33,7 +33,7 @@ logic alone.
      - in
      - 1
      -
-     - core clock, 122.88 MHz
+     - core clock, 122.88 MHz (138.24 MHz in the speed grade of release 3.0)
    * - ``rst_n``
      - in
      - 1
@@ -632,7 +632,8 @@ Registers
 Register accesses are 32 bits wide. ``ID`` is answered in the ``pclk``
 domain. Every other register is in the core domain and is reached
 through a handshake across the clock domains, which adds wait states.
-With both clocks at their nominal rates an access ends within 16
+With ``pclk`` at 50 MHz and the core clock at 122.88 MHz, or at
+138.24 MHz in the speed grade of release 3.0, an access ends within 16
 ``pclk`` cycles of its setup phase. An address that is not listed ends
 at once with ``pslverr``. An access to a core-domain register that meets
 a core reset, or follows its end too closely, ends with ``pslverr`` and
