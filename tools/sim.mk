@@ -154,3 +154,35 @@ bench-netlist: $(HELD_SOURCES)/patched
 	  test "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^HELD CAPTURE' -e '^ *$$' $(HELD_BUILD)/sim.log | tail -n 1)" = "BENCH PASS"
 	@if [ "$(NETLIST)" = rtl ]; then grep -q '^HELD CAPTURE total: lane 0 [1-9][0-9]*, lane 1 [1-9]' $(HELD_BUILD)/sim.log \
 	    || { echo "bench-netlist: no hold met the capture cycle of a read in both lanes"; exit 1; }; fi
+
+# APB access time at the core clock of release 3.0 on release 2.1's sources, or with
+# APB_RATE_PERIOD=8.138 at the nominal clock
+APB_RATE_BUILD = $(BUILD)/apb_rate
+APB_RATE_PERIOD ?= 7.233
+APB_RATE_RUN ?=
+APB_RATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))')
+
+# One run of the bench: PERIOD LOG
+apb_rate_run = mkdir -p $(APB_RATE_BUILD) && \
+    timeout 300 poppy sim -DFUNCTIONAL $(SIM_MODELS) $(APB_RATE_RTL) tb/moresca_trk_apb_rate_tb.sv \
+        --top moresca_trk_apb_rate_tb --seed 1 $(APB_RATE_RUN) +period_ns=$(1) > $(2) 2>&1
+
+.PHONY: apb-rate apb-rate-fails
+apb-rate: $(HELD_SOURCES)/patched
+	@echo "APB access time with clk at $(APB_RATE_PERIOD) ns and pclk at 20 ns"
+	@start=$$(date +%s%N); $(call apb_rate_run,$(APB_RATE_PERIOD),$(APB_RATE_BUILD)/clk_$(APB_RATE_PERIOD).log); \
+	  status=$$?; grep -v 'has no time unit' $(APB_RATE_BUILD)/clk_$(APB_RATE_PERIOD).log; \
+	  echo "apb-rate: $$((($$(date +%s%N) - start) / 1000000)) ms, exit $$status"; \
+	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(APB_RATE_BUILD)/clk_$(APB_RATE_PERIOD).log | tail -n 1)" = "BENCH PASS"
+
+# The bound must be missed with the core clock at a sixteenth of its nominal rate, as from a
+# wrong divider, because the handshake then takes several slow core cycles
+APB_RATE_SLOW_PERIOD = 130.208
+APB_RATE_SLOW_LOG = $(APB_RATE_BUILD)/clk_slow.log
+apb-rate-fails: $(HELD_SOURCES)/patched
+	@$(call apb_rate_run,$(APB_RATE_SLOW_PERIOD),$(APB_RATE_SLOW_LOG)); \
+	  status=$$?; grep -e '^APB rate' -e 'largest' -e '^BENCH' $(APB_RATE_SLOW_LOG); grep -m 3 '^ERROR' $(APB_RATE_SLOW_LOG); \
+	  test $$status -ne 0 && \
+	  grep -v '^ *$$' $(APB_RATE_SLOW_LOG) | tail -n 1 | grep -q '^BENCH FAIL APB .* took [0-9]* access cycles, above the bound of 16$$' && \
+	  ! grep '^ERROR' $(APB_RATE_SLOW_LOG) | grep -v 'access cycles, above the bound of 16$$'
+	@echo "apb-rate-fails: the core clock at $(APB_RATE_SLOW_PERIOD) ns was rejected for the access time bound"
