@@ -118,9 +118,10 @@ $(RESULTS)/2_2_floorplan_macro.odb: flow/layout_plan.tcl flow/macros.tcl
 	@rm -f $@
 $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	@rm -f $@
-$(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl
+$(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl $(if $(filter fast%,$(VARIANT)),flow/capture_place.tcl)
 	@rm -f $@
 ifneq ($(filter lp lp_shrink fast fast_shrink,$(VARIANT)),)
+HOOK_STAGES = $(RESULTS)/3_3_place_gp.odb $(RESULTS)/5_1_grt.odb
 $(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
 	@rm -f $@
 $(RESULTS)/5_1_grt.odb: flow/sram_input_buffers.tcl
@@ -131,7 +132,7 @@ endif
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(LAYOUT) floorplan
 
-place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
+place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb $(filter %/3_3_place_gp.odb,$(HOOK_STAGES))
 	$(LAYOUT) place
 	ODB=$(RESULTS)/3_3_place_gp.odb DEF=$(RESULTS)/3_3_place_gp.def $(LAYOUT_TCL) flow/write_def.tcl
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
@@ -140,12 +141,23 @@ place: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
 cts: place $(RESULTS)/4_1_cts.odb
 	$(LAYOUT) cts
 
-route: cts
+route: cts $(filter %/5_1_grt.odb,$(HOOK_STAGES))
 	$(LAYOUT) route
 
 final: route
 	$(LAYOUT) finish
+ifneq ($(filter fast fast_shrink,$(VARIANT)),)
+	$(MAKE) --no-print-directory $(RESULTS)/6_0_insertion.done
+endif
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(POWER_SOURCES)
+
+# The speed grade's clock insertion ECO, once on each routed layout
+$(RESULTS)/6_0_insertion.done: $(RESULTS)/5_3_fillcell.odb flow/insertion_eco.tcl
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/insertion_eco.tcl RUN_LOG_NAME_STEM=6_0_insertion > $(LOGS)/insertion.log 2>&1 \
+	    || { tail -20 $(LOGS)/insertion.log; exit 1; }
+	grep '^insertion:' $(LOGS)/insertion.log
+	if grep -q '^insertion: wrote' $(LOGS)/insertion.log; then $(LAYOUT) do-6_report do-gds; fi
+	touch $@
 
 # The CI flow stops after global placement
 ci-flow: floorplan $(RESULTS)/3_1_place_gp_skip_io.odb
@@ -216,8 +228,14 @@ lane-picture:
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
 # design; a low-power revision's port-register insertion against release 1.1's
-clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(4) SPEF=$(1)/6_final.spef CORNER=$(2) \
+clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(4) SPEF=$(1)/6_final.spef CORNER=$(2) $(5) \
     $(LAYOUT_TCL) flow/report_clocks.tcl > $(3) 2>&1
+
+# The speed grade's SRAM window: read-capture registers 0.3 to 0.8 ns after
+# the SRAM clock at the slow corner, and within 60 um of a data pin
+sram_window = $(if $(filter fast fast_shrink,$(1)),SRAM_LEAD_CAPTURE=1 SRAM_LEAD_SLOW_MIN=0.3 SRAM_LEAD_MAX=0.8 \
+    SRAM_CAPTURE_DISTANCE=60)
+SRAM_WINDOW = $(call sram_window,$(VARIANT))
 
 # Release 1.1's clock reports, written once for every revision compared with them
 REFERENCE_LAYOUTS = base_eco:moresca_trk_eco shrink_eco:moresca_trk_shrink_eco
@@ -238,7 +256,7 @@ REFERENCE_CLOCK_LOGS = $(if $(REFERENCE_REVISION),$(foreach corner,slow fast,$(B
 clocks: $(REFERENCE_CLOCK_LOGS)
 	@mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
-	    $(call clock_report,$(RESULTS),$$corner,$(BUILD)/reports/clocks_$(REVISION)_$$corner.log,$(FUNC_SDC)); \
+	    $(call clock_report,$(RESULTS),$$corner,$(BUILD)/reports/clocks_$(REVISION)_$$corner.log,$(FUNC_SDC),$(SRAM_WINDOW)); \
 	    status=$$?; grep '^clocks:' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log; \
 	    test $$status -eq 0 && grep -q '^clocks: PASS' $(BUILD)/reports/clocks_$(REVISION)_$$corner.log || exit 1; \
 	done
@@ -297,6 +315,8 @@ VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma)
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = constraints/moresca_trk_shift.sdc
 VIEW_CORNERS = slow typ fast
 CORNER_NAME_slow = slow_1p08V_125C
 CORNER_NAME_typ = typ_1p20V_25C
@@ -326,7 +346,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=lp_shrink_eco
 	$(MAKE) --no-print-directory metal-pin-identity > $(HANDOFF)/pin_identity_lp_eco.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity_lp_eco.txt; exit $$status
-	@echo "handoff: views of both revisions of releases 1.0, 1.1, 2.0 and 2.1, and of the three-lane derivative, written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views VARIANT=fast
+	$(MAKE) --no-print-directory handoff-views VARIANT=fast_shrink
+	$(MAKE) --no-print-directory fast-pin-identity > $(HANDOFF)/pin_identity_fast.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_identity_fast.txt; exit $$status
+	@echo "handoff: views of both revisions of releases 1.0, 1.1, 2.0, 2.1 and 3.0, and of the three-lane derivative, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -340,10 +364,10 @@ $(SIGNOFF_OUT)/report.json $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/paras
 # Clock arrivals at the reference registers, one session a mode and corner
 define ARRIVALS_RULE
 $(VIEWS)/arrivals_$(1)_$(2).txt: $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
-    constraints/moresca_trk_$(1).sdc flow/port_arrivals.tcl
+    $(MODE_SDC_$(1)) flow/port_arrivals.tcl
 	@mkdir -p $(VIEWS) $(HANDOFF)/logs
 	ODB=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(2)).spef \
-	    SDC=$(CURDIR)/constraints/moresca_trk_$(1).sdc CORNER=$(2) OUT=$$@ \
+	    SDC=$(CURDIR)/$(MODE_SDC_$(1)) CORNER=$(2) OUT=$$@ \
 	    $(LAYOUT_TCL) flow/port_arrivals.tcl > $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log; rm -f $$@; exit 1; }
 	grep '^port_arrivals:' $(HANDOFF)/logs/$(REVISION)_arrivals_$(1)_$(2).log
@@ -352,7 +376,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call ARRI
 
 # Constraints that stand alone, every delay a number, one file a mode and corner
 define STANDALONE_RULE
-$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: constraints/moresca_trk_$(1).sdc $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(MODE_SDC_$(1)) $(VIEWS)/arrivals_$(1)_$(2).txt scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $$< $(VIEWS)/arrivals_$(1)_$(2).txt $(2) \
 	    "$(VIEW_LABEL)" \
 	    $(SOURCE_COMMIT) > $$@.tmp && mv $$@.tmp $$@
@@ -427,9 +451,10 @@ bench:
 
 # Sign-off of every release. Release 1.1 starts from release 1.0's routed
 # databases, so those two run in turn. The three-lane derivative and the
-# layouts of release 2.0 run beside them with their logs in $(BUILD)/logs.
+# layouts of releases 2.0 and 3.0 run beside them with their logs in $(BUILD)/logs.
 # Releases 2.0 and 2.1 read release 1.1's layouts, so they follow release
-# 1.1, side by side, each with its two revisions side by side.
+# 1.1, side by side, each with its two revisions side by side. Release 3.0
+# reads release 2.1's layouts and follows release 2.0 in the same way.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(REVISION).toml
@@ -439,21 +464,33 @@ signoff:
 	$(MAKE) --no-print-directory held-sources
 	$(MAKE) --no-print-directory synth VARIANT=lp
 	$(MAKE) --no-print-directory synth VARIANT=lp_eco
-	@start=$$SECONDS; mkdir -p $(BUILD)/logs; \
+	$(MAKE) --no-print-directory synth VARIANT=fast
+	@start=$$SECONDS; mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/*.failed; \
 	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=4 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
-	{ $(MAKE) --no-print-directory final VARIANT=lp && $(MAKE) --no-print-directory final VARIANT=lp_shrink; } \
-	    > $(BUILD)/logs/layout-2.0.log 2>&1 & low_power=$$!; \
+	{ { $(MAKE) --no-print-directory final VARIANT=lp && $(MAKE) --no-print-directory final VARIANT=lp_shrink; } \
+	      > $(BUILD)/logs/layout-2.0.log 2>&1 || touch $(BUILD)/logs/layout-2.0.failed; \
+	  { $(MAKE) --no-print-directory final VARIANT=fast && $(MAKE) --no-print-directory final VARIANT=fast_shrink; } \
+	      > $(BUILD)/logs/layout-3.0.log 2>&1 || touch $(BUILD)/logs/layout-3.0.failed; } & layouts=$$!; \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=6 || failed="$$failed 1.0"; \
 	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=6 || failed="$$failed 1.1"; \
-	wait $$low_power || { failed="$$failed 2.0"; tail -20 $(BUILD)/logs/layout-2.0.log; }; \
-	$(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-2.0.log 2>&1 & second=$$!; \
+	wait $$layouts; \
+	for release in 2.0 3.0; do \
+	    if [ -f $(BUILD)/logs/layout-$$release.failed ]; then failed="$$failed $$release"; tail -20 $(BUILD)/logs/layout-$$release.log; fi; \
+	done; \
+	{ $(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-2.0.log 2>&1 \
+	      || touch $(BUILD)/logs/signoff-2.0.failed; \
+	  $(MAKE) --no-print-directory signoff-3.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-3.0.log 2>&1 \
+	      || touch $(BUILD)/logs/signoff-3.0.failed; } & second=$$!; \
 	$(MAKE) --no-print-directory signoff-2.1 SIGNOFF_CORES=3 || failed="$$failed 2.1"; \
-	wait $$second || failed="$$failed 2.0"; \
-	cat $(BUILD)/logs/signoff-2.0.log; \
+	wait $$second; \
+	for release in 2.0 3.0; do \
+	    cat $(BUILD)/logs/signoff-$$release.log; \
+	    if [ -f $(BUILD)/logs/signoff-$$release.failed ]; then failed="$$failed $$release"; fi; \
+	done; \
 	wait $$derivative || failed="$$failed 1.2"; \
 	cat $(BUILD)/logs/signoff-1.2.log; \
-	echo "signoff: releases 1.0, 1.1, 1.2, 2.0 and 2.1 took $$(( (SECONDS - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0 took $$(( (SECONDS - start) / 60 )) min"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed releases:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs and own checks of every release finished"
 
@@ -508,7 +545,8 @@ endif
 lp-signoff-variant: final $(LP_START)
 	$(call signoff_and_checks,$(LP_CHECKS))
 
-LP_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp/6_final.def
+LP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp
+LP_DEF = $(LP_RESULTS)/6_final.def
 LP_SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_shrink/6_final.def
 lp-pin-identity:
 	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_DEF)
@@ -640,6 +678,52 @@ metal-pin-identity:
 	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_ECO_DEF)
 	python3 scripts/pin_identity.py $(LP_ECO_DEF) $(LP_SHRINK_ECO_DEF)
 
+# Release 3.0: the speed grade in both outlines, each laid out anew at 7.233 ns
+# in release 2.1's outline, then the pin tables against releases 2.1 and 1.1
+# and between the outlines
+FAST_CHECKS = check-floorplan utilization clocks scan-shift fourstate bench-netlist port-insertion
+signoff-3.0:
+	@failed=""; \
+	$(MAKE) --no-print-directory fast-signoff-variant VARIANT=fast_shrink > $(BUILD)/logs/signoff-3.0-fast_shrink.log 2>&1 & shrunk=$$!; \
+	$(MAKE) --no-print-directory fast-signoff-variant VARIANT=fast || failed="$$failed fast"; \
+	wait $$shrunk || failed="$$failed fast_shrink"; \
+	cat $(BUILD)/logs/signoff-3.0-fast_shrink.log; \
+	for check in fast-pin-identity apb-rate clocks-window-fails; do \
+	    echo "own check: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-3.0: failed:$$failed"; exit 1; fi
+
+# Release 2.1's routed database of the same outline as OpenROAD reads it, the start of the frozen comparison
+FAST_START = $(HANDOFF)/moresca_trk_lp$(if $(findstring shrink,$(VARIANT)),_shrink)_eco/moresca_trk.odb
+ifneq ($(filter fast fast_shrink,$(VARIANT)),)
+$(FAST_START): $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/$(REPLACED_VARIANT)/6_final.def flow/write_odb.tcl
+	$(MAKE) --no-print-directory $@ VARIANT=$(REPLACED_VARIANT)
+endif
+
+fast-signoff-variant: final $(FAST_START)
+	$(call signoff_and_checks,$(FAST_CHECKS),NETLIST=$(RESULTS)/6_final.v)
+
+FAST_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/fast/6_final.def
+FAST_SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/fast_shrink/6_final.def
+fast-pin-identity:
+	python3 scripts/pin_identity.py --same-outline $(LP_ECO_DEF) $(FAST_DEF)
+	python3 scripts/pin_identity.py --same-outline $(LP_SHRINK_ECO_DEF) $(FAST_SHRINK_DEF)
+	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(FAST_DEF)
+	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(FAST_SHRINK_DEF)
+	python3 scripts/pin_identity.py $(FAST_DEF) $(FAST_SHRINK_DEF)
+
+# The speed grade's SRAM window must reject release 2.0's revision A, whose
+# SRAM clocks lead by 0.10 to 0.36 ns and whose queue capture registers lie far
+# from their data pins
+clocks-window-fails:
+	@mkdir -p $(BUILD)/reports
+	$(call clock_report,$(LP_RESULTS),slow,$(BUILD)/reports/clocks_window_lp.log,constraints/moresca_trk_fast_func.sdc,$(call \
+	    sram_window,fast)); test $$? -eq 1
+	grep -q "^clocks: FAIL SRAM .* outside 0.30 to 0.80 ns" $(BUILD)/reports/clocks_window_lp.log
+	grep -q "^clocks: FAIL SRAM .* capture register .* more than 60 um" $(BUILD)/reports/clocks_window_lp.log
+	@echo "clocks-window-fails: release 2.0's SRAM leads and capture places were rejected by the speed grade's window"
+
 # Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
 release-defs:
 	md5sum -c runs/release_defs.md5
@@ -746,7 +830,7 @@ include tools/sim.mk
 
 # Worst port-path slack of each interface from the sign-off run's extraction,
 # setup at the slow corner and hold at the fast one, a session for each
-.PHONY: port-slack port-insertion port-insertion-fails
+.PHONY: port-slack port-insertion port-insertion-fails port-slack-fails
 PORT_SLACK = $(BUILD)/port_slack
 define PORT_SLACK_RULE
 $(PORT_SLACK)/$(REVISION)_$(1).txt: $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/$(CORNER_NAME_$(1)).spef $(FUNC_SDC) \
@@ -763,7 +847,8 @@ port-slack: $(PORT_SLACK)/$(REVISION)_slow.txt $(PORT_SLACK)/$(REVISION)_fast.tx
 	cat $^
 
 # Those slacks less the change of port-register insertion against release
-# 1.1's layout of the same outline; negative figures fail for release 3.0
+# 1.1's layout of the same outline. A negative figure fails release 3.0 and is
+# listed as open for the others.
 PORT_REFERENCE = moresca_trk$(if $(findstring shrink,$(VARIANT)),_shrink)_eco
 port-insertion:
 	@test -n "$(filter lp lp_shrink lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT))" \
@@ -775,8 +860,8 @@ port-insertion:
 	    $(if $(filter fast fast_shrink,$(VARIANT)),--require-positive) | tee $(PORT_SLACK)/$(REVISION)_insertion.txt; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-# The comparison must reject a port-register insertion moved by 0.5 ns and a
-# missing port path, and the slack session an interface without a timed path
+# The comparison must reject an insertion moved by 0.5 ns and a missing port
+# path, and the slack session must reject APB outputs left untimed
 PORT_CASES = tests/cases/port_insertion
 port-insertion-fails:
 	@mkdir -p $(PORT_SLACK)
@@ -788,8 +873,13 @@ port-insertion-fails:
 	    --reference $(PORT_CASES)/clocks_reference.log --revision $(PORT_CASES)/clocks_reference.log \
 	    > $(PORT_SLACK)/missing.log; test $$? -eq 1
 	grep -q "^FAIL .*slack_fast_missing.txt has no east output hold path" $(PORT_SLACK)/missing.log
+	@echo "port-insertion-fails: the moved insertion and the missing port path were rejected"
+
+# The slack session must reject APB outputs left untimed, on a routed layout
+port-slack-fails:
+	@mkdir -p $(PORT_SLACK)
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CURDIR)/$(PORT_CASES)/no_apb_output.sdc CORNER=slow \
 	    OUT=$(CURDIR)/$(PORT_SLACK)/no_apb_output.txt $(LAYOUT_TCL) flow/port_slack.tcl > $(PORT_SLACK)/no_apb_output.log 2>&1; \
 	    test $$? -eq 1
 	grep -q "^port_slack: FAIL east output has no constrained setup path" $(PORT_SLACK)/no_apb_output.log
-	@echo "port-insertion-fails: the moved insertion, the missing port path and the untimed interface were rejected"
+	@echo "port-slack-fails: the untimed APB outputs were rejected"

@@ -31,37 +31,6 @@ foreach clock_name {clk pclk} {
     puts "clocks: $clock_name drove [llength $loads] pins, now $groups buffers"
 }
 
-# Upsize the first levels of a clock's trunk
-# These buffers drive the longest clock wires, and the tree builder sizes some
-# of them sg13g2_buf_8. Each level taken to sg13g2_buf_16 moves every register
-# alike by 35 to 40 ps at the slow corner, which is how a level whose tree comes
-# out late reaches the insertion that the chip's tree is balanced against.
-if {[info exists ::env(CLOCK_TRUNK)]} {
-    foreach {clock_name levels} $::env(CLOCK_TRUNK) {
-        set nets [list [$block findNet $clock_name]]
-        set resized 0
-        for {set level 0} {$level < $levels} {incr level} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {![string match sg13g2_buf_* $master]} continue
-                    if {$master ne "sg13g2_buf_16"} {
-                        replace_cell [get_cells [$inst getName]] sg13g2_buf_16
-                        incr resized
-                    }
-                    lappend next [[$inst findITerm X] getNet]
-                }
-            }
-            set nets $next
-        }
-        puts "clocks: $clock_name trunk, $resized buffers of its first $levels levels upsized"
-    }
-    estimate_parasitics -placement
-}
-
 # Delay each clock at its root until its port registers reach the insertion
 # that the chip's tree is balanced against, for a revision that replaces a
 # released layout. Root buffers move every register alike, so skew and SRAM
@@ -88,6 +57,15 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
     }
 }
 
+# Move SRAM read-capture registers in front of their data pins
+# Moved before the tree, they made it one or two levels deeper and 0.17 to
+# 0.3 ns later, so they move once it is built, on their own leaf nets.
+if {[info exists ::env(CAPTURE_DISTANCE_UM)]} {
+    source [file join [file dirname [info script]] capture_place.tcl]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Delay the clock of each SRAM that leads its registers by more than 0.4 ns
 # The tree builder balances the SRAMs' internal clock latency, so the queue SRAMs
 # arrive about 0.7 ns ahead of their registers. The target window is 0 to 0.5 ns,
@@ -95,6 +73,7 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 # with another window sets SRAM_LEAD_RAISE_BELOW and SRAM_LEAD_DELAY_ABOVE.
 set raise_below [expr {[info exists ::env(SRAM_LEAD_RAISE_BELOW)] ? $::env(SRAM_LEAD_RAISE_BELOW) : 0.15}]
 set delay_above [expr {[info exists ::env(SRAM_LEAD_DELAY_ABOVE)] ? $::env(SRAM_LEAD_DELAY_ABOVE) : 0.4}]
+set lead_floor [expr {[info exists ::env(SRAM_LEAD_FLOOR)] ? $::env(SRAM_LEAD_FLOOR) : -1.0}]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 foreach macro [get_cells -filter "is_memory == 1" *] {
@@ -128,12 +107,18 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
         puts [format "clocks: SRAM %s clock raised %d tree levels, now leads its registers by %.3f ns" $name $raised \
             [sram_lead $neighbours $clock_pin]]
     }
+    # Long leaf wires read late in the estimate, so a delay buffer that would
+    # take the earliest register's lead under SRAM_LEAD_FLOOR is not added.
+    set step 0.12
     for {set added 0} {$added < 8} {incr added} {
         set lead [sram_lead $neighbours $clock_pin]
         if {$lead <= $delay_above} break
+        set earliest [expr {[lindex [spread [arrivals $neighbours]] 0] - [arrivals $clock_pin]}]
+        if {$earliest - $step < $lead_floor} break
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
             -buffer_name sram_clock_delay -net_name sram_clock_delay
         estimate_parasitics -placement
+        set step [expr {$lead - [sram_lead $neighbours $clock_pin]}]
     }
     puts [format "clocks: SRAM %s leads its registers by %.3f ns after %d delay buffers" $name $lead $added]
 }

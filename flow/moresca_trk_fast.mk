@@ -22,10 +22,6 @@ else
   export CLOCK_INSERTION = clk 1.681 pclk 0.597
 endif
 
-# The trees of the first layouts came out 37 (A) and 90 ps (B) late at the
-# slow corner, with sg13g2_buf_8 in the trunk's first levels.
-export CLOCK_TRUNK = clk 2
-
 # SRAM clock lead
 # At 7.233 ns the read path needs each SRAM clock 0.3 to 0.8 ns ahead of its
 # read-capture registers at the slow corner. The tree's adjustment aims inside
@@ -33,6 +29,7 @@ export CLOCK_TRUNK = clk 2
 export SRAM_LEAD_CAPTURE = 1
 export SRAM_LEAD_RAISE_BELOW = 0.45
 export SRAM_LEAD_DELAY_ABOVE = 0.70
+export SRAM_LEAD_FLOOR = 0.45
 
 # Routing
 ifeq ($(FLOW_VARIANT),fast_shrink)
@@ -45,6 +42,12 @@ export SPARE_COLUMNS = 16
 export SPARE_ROWS = 2
 
 include $(dir $(DESIGN_CONFIG))config.mk
+
+# Read-capture registers beyond this distance from their SRAM data pin are
+# moved in front of it once the tree is built, and the clock tree stage does
+# not keep the floorplan's halo setting
+export CAPTURE_DISTANCE_UM = 50
+export CAPTURE_HALO_UM = $(word 2,$(MACRO_PLACE_HALO))
 
 # Constraints at 7.233 ns
 export SDC_FILE = $(PROJECT_DIR)/constraints/moresca_trk_fast_func.sdc

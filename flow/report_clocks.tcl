@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : 0.0}]
 set lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : 0.5}]
+# A level whose window holds at the slow corner alone sets its floor apart
+if {$corner eq "slow" && [info exists ::env(SRAM_LEAD_SLOW_MIN)]} {
+    set lead_min $::env(SRAM_LEAD_SLOW_MIN)
+}
 set port_spread [expr {[info exists ::env(PORT_SPREAD)] ? $::env(PORT_SPREAD) : 0.3}]
 
 # Read one corner, as sign-off does
@@ -99,19 +103,52 @@ foreach macro [get_cells -filter "is_memory == 1" *] {
         $corner $name $macro_arrival [llength $neighbours] $low $high $lead_low $lead_high $verdict]
 }
 
-# Report each SRAM's read slack and input hold slack, with the OCV derates back
+# Report each SRAM's read slack, read hold slack and input hold slack, with the OCV derates back
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 foreach macro [get_cells -filter "is_memory == 1" *] {
     set outputs [get_pins -of_objects $macro -filter "direction == output"]
     set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
     set read [lindex [lsort -real [lmap pin $outputs {get_property $pin slack_max}]] 0]
+    set read_hold [lindex [lsort -real [lmap pin $outputs {get_property $pin slack_min}]] 0]
     set hold [lindex [lsort -real [lmap pin $inputs {get_property $pin slack_min}]] 0]
-    puts [format "clocks: %s SRAM %s read slack %.3f ns, input hold slack %.3f ns" \
-        $corner [get_full_name $macro] $read $hold]
+    puts [format "clocks: %s SRAM %s read slack %.3f ns, read hold slack %.3f ns, input hold slack %.3f ns" \
+        $corner [get_full_name $macro] $read $read_hold $hold]
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+
+# Check the distance of each SRAM's read-capture registers from its nearest data pin
+if {[info exists ::env(SRAM_CAPTURE_DISTANCE)]} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach macro [get_cells -filter "is_memory == 1" *] {
+        set name [get_full_name $macro]
+        set pins {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+                set box [$iterm getBBox]
+                lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            }
+        }
+        set farthest 0.0
+        foreach clock_pin [register_clock_pins [sequential_loads [get_pins -of_objects $macro -filter "direction == output"] 4]] {
+            set box [[$block findInst [get_full_name [get_cells -of_objects $clock_pin]]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set nearest [tcl::mathfunc::min {*}[lmap pin $pins {
+                expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}}]]
+            set farthest [expr {max($farthest, $nearest / $units)}]
+        }
+        set verdict ok
+        if {$farthest > $::env(SRAM_CAPTURE_DISTANCE)} {
+            set verdict MISS
+            lappend failures [format "SRAM %s has a capture register %.1f um from its nearest data pin, more than %s um" \
+                $name $farthest $::env(SRAM_CAPTURE_DISTANCE)]
+        }
+        puts [format "clocks: %s SRAM %s capture registers within %.1f um of a data pin %s" $corner $name $farthest $verdict]
+    }
+}
 
 # Check the registers at the data ports against their mean arrival
 foreach {clock_name patterns} $::clock_ports {

@@ -1,0 +1,79 @@
+# SRAM read-capture registers beside their data pins
+
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+# At 7.233 ns the read path leaves no room for a long wire behind the data
+# pins, so each register that a data pin drives and that lies farther than
+# CAPTURE_DISTANCE_UM from that pin is moved in front of it, into the first
+# three rows outside the macro's halo, taken in turn so that neighbouring
+# registers need little legalizing. Those rows along the data pins become a
+# fence for the SRAM's capture registers, since other cells there pushed some
+# of them out to 85 um.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {int($::env(CAPTURE_HALO_UM) * $units)}]
+set reach [expr {int($::env(CAPTURE_DISTANCE_UM) * $units)}]
+set sides 0
+set moved 0
+foreach macro [get_cells -filter "is_memory == 1" *] {
+    set name [get_full_name $macro]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Find each data pin's place and the registers that it drives
+    set starts {}
+    set captures {}
+    set span {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+        set shape [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set below [expr {[$shape yMin] < $middle}]
+        lappend span $x
+        foreach load [sequential_loads $pin 4] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_memory]} continue
+            set register [$block findInst [get_full_name $cell]]
+            lappend captures $register
+            set place [$register getBBox]
+            set distance [expr {abs(([$place xMin] + [$place xMax]) / 2 - $x) + abs(([$place yMin] + [$place yMax]) / 2 - $y)}]
+            if {$distance > $reach} {
+                lappend starts $register $x
+            }
+        }
+    }
+    if {![llength $captures]} continue
+
+    # Take the first three whole rows outside the halo on the pins' side
+    set row [[[lindex $captures 0] getMaster] getHeight]
+    set origin [[$block getCoreArea] yMin]
+    if {$below} {
+        set y0 [expr {$origin + (([$box yMin] - $halo - $origin) / $row - 3) * $row}]
+    } else {
+        set y0 [expr {$origin + (([$box yMax] + $halo - $origin + $row - 1) / $row) * $row}]
+    }
+    incr sides
+
+    # Fence the rows along the data pins for the SRAM's capture registers
+    set margin [expr {10 * $units}]
+    set region [odb::dbRegion_create $block ${name}_capture]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$span] - $margin}] $y0 \
+        [expr {[tcl::mathfunc::max {*}$span] + $margin}] [expr {$y0 + 3 * $row}]
+    set group [odb::dbGroup_create $region ${name}_capture]
+    foreach register [lsort -unique $captures] {
+        $group addInst $register
+    }
+
+    # Place each register in front of its pin, the nearest row first
+    set index 0
+    foreach {cell x} $starts {
+        set width [[$cell getMaster] getWidth]
+        set step [expr {$below ? 2 - $index % 3 : $index % 3}]
+        $cell setLocation [expr {$x - $width / 2}] [expr {$y0 + $step * $row}]
+        incr index
+        incr moved
+    }
+}
+puts "capture_place: $moved read-capture registers farther than $::env(CAPTURE_DISTANCE_UM) um placed in front of the data pins of $sides SRAMs"
