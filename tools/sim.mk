@@ -8,8 +8,9 @@ SIM_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              tb/cells/sg13g2_slgcp_1.v
 
 # The two-lane block, its low-power revision (VARIANT lp or lp_shrink) on release 1.1's sources, its
-# metal-only change (VARIANT lp_eco or lp_shrink_eco) on release 2.1's sources, or with
-# DESIGN=moresca_trk3 the three-lane derivative on the same sources
+# metal-only change (VARIANT lp_eco or lp_shrink_eco) and its speed grade (VARIANT fast or
+# fast_shrink) on release 2.1's sources, or with DESIGN=moresca_trk3 the three-lane derivative on
+# release 1.1's sources
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk3.json"))["files"]))')
@@ -25,7 +26,7 @@ SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE =
 SIM_BUILD = build/sim/$(VARIANT)
 BENCH_RUN ?= +test=edges +case=edges
-else ifneq ($(filter lp_eco lp_shrink_eco,$(VARIANT)),)
+else ifneq ($(filter lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT)),)
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))')
 SIM_SOURCES = $(BUILD)/eco21/src/patched
 SIM_BENCH = $(BUILD)/eco21/src/tb/moresca_trk_tb.sv
@@ -132,6 +133,7 @@ enable-share:
 HELD_SOURCES = $(BUILD)/eco21/src
 HELD_RUN ?= +test=held_status +case=held_prompts
 HELD_THREADS ?= 4
+HELD_PERIOD = $(if $(filter fast fast_shrink,$(VARIANT)),7.233,8.138)
 HELD_BUILD = $(BUILD)/held/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 ifeq ($(NETLIST),rtl)
 HELD_DUT = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))') \
@@ -147,7 +149,7 @@ bench-netlist: $(HELD_SOURCES)/patched
 	@echo "held-flag cases on $(NETLIST): $(HELD_RUN)"
 	@start=$$SECONDS; timeout 1800 poppy sim --threads $(HELD_THREADS) -DFUNCTIONAL $(SIM_MODELS) $(HELD_DUT) \
 	    $(HELD_SOURCES)/tb/moresca_trk_tb.sv --top moresca_trk_tb --seed 1 \
-	    $(HELD_RUN) +period_ns=8.138 > $(HELD_BUILD)/sim.log 2>&1; \
+	    $(HELD_RUN) +period_ns=$(HELD_PERIOD) > $(HELD_BUILD)/sim.log 2>&1; \
 	  status=$$?; grep -v -e '^- ' -e 'has no time unit' -e '^cycle [0-9]*: phase' $(HELD_BUILD)/sim.log | tail -n 60; \
 	  echo "held-flag run: $$((SECONDS - start)) s, exit $$status"; \
 	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(HELD_BUILD)/sim.log && \
