@@ -524,7 +524,7 @@ signoff-1.2:
 
 # Release 2.0: the low-power revision in both outlines, each laid out anew in
 # release 1.1's outline, then the pin tables against release 1.1's and each other
-LP_CHECKS = check-floorplan utilization clocks scan-shift fourstate
+LP_CHECKS = check-floorplan utilization clocks scan-shift fourstate port-insertion
 signoff-2.0:
 	@failed=""; \
 	$(MAKE) --no-print-directory lp-signoff-variant VARIANT=lp_shrink > $(BUILD)/logs/signoff-2.0-lp_shrink.log 2>&1 & shrunk=$$!; \
@@ -649,7 +649,7 @@ endif
 # Release 2.1: the metal-only change of both outlines on release 2.0's
 # layouts, signed off side by side, then the pin tables against releases 2.0
 # and 1.1 and between the outlines
-METAL_CHECKS = clocks scan-shift check-floorplan fourstate bench-netlist metal-slack
+METAL_CHECKS = clocks scan-shift check-floorplan fourstate bench-netlist metal-slack port-insertion
 signoff-2.1:
 	@failed=""; \
 	for variant in lp_eco lp_shrink_eco; do \
@@ -677,6 +677,18 @@ metal-pin-identity:
 	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_ECO_DEF)
 	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_ECO_DEF)
 	python3 scripts/pin_identity.py $(LP_ECO_DEF) $(LP_SHRINK_ECO_DEF)
+
+# Setup endpoints by group at one stage (STAGE=3_3_place_gp, 4_1_cts or 6_final),
+# or hold at the fast corner with CORNER=fast
+STAGE ?= 6_final
+GROUPS_CORNER ?= slow
+groups:
+	@mkdir -p $(BUILD)/reports
+	ODB=$(RESULTS)/$(STAGE).odb SDC=$(CURDIR)/$(FUNC_SDC) CORNER=$(GROUPS_CORNER) MARGIN=6.0 \
+	    $(if $(filter 6_final,$(STAGE)),SPEF=$(RESULTS)/6_final.spef,$(if $(filter 4_%,$(STAGE)),CLOCK_TREE_BUILT=1)) \
+	    $(LAYOUT_TCL) flow/report_groups.tcl > $(BUILD)/reports/groups_$(REVISION)_$(STAGE)_$(GROUPS_CORNER).log 2>&1 \
+	    || { tail -5 $(BUILD)/reports/groups_$(REVISION)_$(STAGE)_$(GROUPS_CORNER).log; exit 1; }
+	grep '^report_groups:' $(BUILD)/reports/groups_$(REVISION)_$(STAGE)_$(GROUPS_CORNER).log
 
 # Release 3.0: the speed grade in both outlines, each laid out anew at 7.233 ns
 # in release 2.1's outline, then the pin tables against releases 2.1 and 1.1
