@@ -13,15 +13,19 @@ to P4 are the faults found in the plan of the low-power revision (release
 runs and integration notes. Rows M1 to M4 are the faults found in the plan
 of the metal-only change (release 2.1), by reading it against the released
 register RTL, spare-cell script, ECO stage, interface specification and
-the low-power run record.
+the low-power run record. Rows F1 to F5 are the faults found in the plan of
+the speed grade (release 3.0), by reading it against the requirements, the
+released design's run records, constraints, clock scripts, ring wrapper
+and testbench, and the SRAM macros' timing at the slow and fast corners.
 
 Testbench runs are named by their test name. Flow runs record their
 figures in ``runs/``. Rows 1 to 16 were found and fixed on paper, and
 none of their covering runs had been made when they were written. The
 covering runs of rows 17 to 20 are those of release 1.2 (run record
 Three-lane derivative), those of rows P1 to P4 are release 2.0's (run
-record Low-power revision), and those of rows M1 to M4 are release 2.1's
-(run record Metal-only change).
+record Low-power revision), those of rows M1 to M4 are release 2.1's
+(run record Metal-only change), and those of rows F1 to F5 are release
+3.0's (run record Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +359,58 @@ The review also checked these parts of the plan and found them sound:
        release 1.1's.
      - ``make clocks`` with the insertion band on both ECO'd layouts.
 
+   * - F1
+     - Port budgets scaled with the period (3.29, 2.94 and 3.65 ns)
+       against the specification's 3.7, 3.3 and 4.1 ns. The neighbours'
+       clock-to-output and wires do not shrink, so a port path that signs
+       off could miss by 0.36 to 0.45 ns in the chip.
+     - high
+     - The speed grade keeps the specification's budgets, so the block's
+       share after uncertainty falls to 3.28, 3.68 and 2.88 ns.
+     - Sign-off timing of both speed-grade levels, with each interface's
+       worst setup and hold path in the run record Speed grade.
+   * - F2
+     - Sign-off counts port delays from the block's own mean clock
+       arrival, while the chip's tree is balanced against release 1.1's
+       insertion, which the block may miss by 50 ps. Release 2.0's worst
+       hold path (``sym_data`` into the symbol router, +0.044 ns) becomes
+       -0.006 ns with its port register 50 ps late.
+     - medium
+     - ``constraints/moresca_trk_fast_func.sdc`` adds 50 ps to each
+       core-clock port budget for setup and hold.
+     - Fast-corner hold and slow-corner setup of the port paths with those
+       budgets, beside ``make clocks``; ``make port-insertion`` for
+       releases 2.0, 2.1 and 3.0 (slack less the measured insertion
+       change).
+   * - F3
+     - The lead window stayed at 0 to 0.5 ns in the clock check and 0.15
+       to 0.4 ns in the tree's adjustment, and release 2.0 ended with
+       leads of 0.10 to 0.36 ns, which at 0.10 ns leave the read path about
+       -0.05 ns at the new period. The SRAM inputs were taken as launched
+       beside the macro, though they are decoded from the lane control and
+       the write bypass, and the enables need up to about 1 ns of setup.
+     - medium
+     - One window of 0.3 to 0.8 ns at the slow corner in the plan, the
+       clock check and the tree's adjustment, capture registers within
+       60 µm of their pins, and the input paths read at the new clock with
+       the lead in; a failing one gets a register beside the macro.
+     - ``make clocks`` at both corners with the window (and ``make
+       clocks-window-fails`` on release 2.0's layout); setup from
+       ``A_DOUT`` to the capture registers and into ``A_ADDR``,
+       ``A_DIN``, ``A_MEN``, ``A_WEN`` and ``A_REN`` in the run record.
+   * - F4
+     - The bench states rates at 122.88 MHz, so a throughput goal scaled
+       by a fixed 1.125 reduces to the sub-block period goal and passes at
+       any clock the layout reaches.
+     - medium
+     - The goal rescales the bench's per-lane rate by 8.138 over the
+       period that timing supports and requires 14.4.
+     - The goal's figure in each speed-grade sign-off report.
+   * - F5
+     - Sign-off's size check allows 1.5 times ``cells``, so 63,000 set a
+       bar of 94,500 cells, not the 63,000 that the limits' comment
+       stated.
+     - medium
+     - ``cells = 42000`` in every limits file.
+     - The size item of every configuration's sign-off run, releases 1.0
+       to 2.1 included.

@@ -929,3 +929,89 @@ the ECO's chain report, ``make check-floorplan`` in drop-in mode on the
 ECO'd DEF, the four-state check, ``make bench-netlist`` with the held-flag
 cases on the routed netlist, and ``make metal-slack`` at the new endpoints.
 
+
+Faster speed grade (release 3.0)
+--------------------------------
+
+Release 3.0 runs the two-lane block's core clock at 36 times the chip
+rate, 138.24 MHz (7.233 ns, rounded down), for a gateway that tracks 12.5%
+more chips per second in each lane. The function is release 2.1's (the
+held flag, ``ID`` 0x4D54_0202), and the RTL is release 2.1's patched copy,
+unchanged (``make held-sources``). The levels are ``moresca_trk_fast`` and
+``moresca_trk_fast_shrink`` (flow variants ``fast`` and ``fast_shrink``),
+the cell stays ``moresca_trk``, and each is a drop-in footprint for
+release 2.1 of the same outline: die, core, pins and pin order are
+release 2.1's, and macros, placement, tree, buffering and routing are new.
+Synthesis, with release 2.0's gating scope, runs at the new period.
+
+``pclk`` stays at 20 ns and scan shift at 40 ns. The port budgets are the
+specification's (3.7, 3.3, 4.1 and 8 ns), since the neighbours' delays do
+not shrink with the period. The chip's tree is balanced against release
+1.1's insertion, which this block may miss by 50 ps, so
+``constraints/moresca_trk_fast_func.sdc`` widens every core-clock budget by
+50 ps for setup and for hold. After the setup uncertainty a sample path has
+3.23 ns, a descriptor or symbol path 3.63 ns and an estimate path 2.83 ns
+inside the block. The resets and scan controls are bounded by the new
+period. Crossings keep their 8.0 ns bound, since the core loads crossing
+data two ``clk`` edges after the synchronized request, about 14.5 ns after
+launch.
+
+The SRAM read path binds. The 512x32 macro's data comes 6.85 ns after its
+clock at the slow corner with the 5% derate, against 6.98 ns of period
+less uncertainty, so each SRAM's clock leads its read-capture registers by
+0.3 to 0.8 ns at the slow corner. At the fast corner the lead is about
+0.2 ns, and the macro's clock-to-output leaves the capture registers 1.4
+to 2.1 ns of hold slack. The lead is set in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Setting
+   * - Tree (``flow/cts_post.tcl``)
+     - An SRAM clock whose latest capture register trails it by less than
+       0.45 ns moves up one tree level at a time, one that leads by more
+       than 0.70 ns gets delay buffers, and no delay buffer takes the
+       earliest capture register under 0.45 ns
+   * - ``make clocks``
+     - Fails a lead outside 0.3 to 0.8 ns at the slow corner, or outside 0
+       to 0.8 ns at the fast corner, over the capture registers alone
+   * - Placement (``flow/capture_place.tcl``)
+     - Keeps every capture register within 60 µm of its data pin
+       (Manhattan, cell centre to pin centre), which ``make clocks`` also
+       checks
+
+Once the tree is built, each capture register farther than 50 µm from its
+data pin moves in front of the pin, into the first three rows outside the
+40 µm halo, and those rows along the pins become a fence for the SRAM's
+capture registers. Moved registers that lie over 100 µm from their old
+leaf buffer get a buffer of their own for each run of up to eight, fed from
+the leaf's input. Moved before the tree, the registers made it one or two
+levels deeper (12 instead of 10) and its insertion 0.17 to 0.3 ns later.
+
+The SRAM inputs come from the lane control's ring-read registers and from
+``smp_data`` through the write bypass, and get the period less the lead.
+Read at the new clock with the lead in, the address, data and enables keep
+1.5 to 4.2 ns of setup slack, so no register is added beside a macro and
+the read latency is unchanged.
+
+The tree builder's insertion moves by 0.1 to 0.2 ns from one placement to
+the next, and the placement estimate reads the tree 0.17 to 0.26 ns later
+than extraction, so the tree stage cannot hold a late tree to release
+1.1's insertion. A stage after routing (``flow/insertion_eco.tcl``)
+measures the port registers' mean arrival with the layout's own
+extraction at the slow corner and, while they are more than 25 ps late,
+takes the trunk's buffers to ``sg13g2_buf_16`` level by level from the
+root. A level that would leave them farther early than they were late is
+put back. The resized buffers are legalized with every other cell
+locked, their nets are routed again, and the flow writes its final
+views. An early clock still gets root buffers at the tree stage, as in
+release 2.0.
+
+The datapath meets 7.233 ns with synthesis at the new clock and the
+flow's repair, so the RTL is release 2.1's. The turnaround stays 28
+cycles and the sub-block period 156.68 cycles, against bounds of 31 and
+160 in the bench's terms. The outlines, regions, macro places and spare
+groups are release 2.1's, and the placement density stays at 0.45 (A)
+and 0.50 (B), since the netlist is 0.5% larger than release 2.0's. Scan
+keeps 16 chains by clock domain at 25 MHz.
