@@ -57,6 +57,44 @@ moresca_trk_eco,setup_slack_ns,0.641317
 moresca_trk_eco,synth_cells,40638
 moresca_trk_eco,timed_endpoints,48953
 moresca_trk_eco,wire_length_um,2.64546e+06
+moresca_trk_fast,bench_chip_rate_multiple,26.14
+moresca_trk_fast,bench_lanes,2
+moresca_trk_fast,bench_subblock_cycles,156.68
+moresca_trk_fast,bench_turnaround_cycles,28
+moresca_trk_fast,cell_area_um2,791329
+moresca_trk_fast,core_area_um2,2.81209e+06
+moresca_trk_fast,core_aspect_ratio,4.02959
+moresca_trk_fast,die_area_um2,2.87115e+06
+moresca_trk_fast,excepted_endpoints,15248
+moresca_trk_fast,exceptions,15
+moresca_trk_fast,hold_slack_ns,0.066786
+moresca_trk_fast,lane_chip_rate_multiple,14.7053
+moresca_trk_fast,max_delays_ns,15.233
+moresca_trk_fast,period_ns,7.233
+moresca_trk_fast,power_mw,47.4455
+moresca_trk_fast,setup_slack_ns,0.293165
+moresca_trk_fast,synth_cells,36816
+moresca_trk_fast,timed_endpoints,49842
+moresca_trk_fast,wire_length_um,2.69035e+06
+moresca_trk_fast_shrink,bench_chip_rate_multiple,26.14
+moresca_trk_fast_shrink,bench_lanes,2
+moresca_trk_fast_shrink,bench_subblock_cycles,156.68
+moresca_trk_fast_shrink,bench_turnaround_cycles,28
+moresca_trk_fast_shrink,cell_area_um2,800346
+moresca_trk_fast_shrink,core_area_um2,2.45581e+06
+moresca_trk_fast_shrink,core_aspect_ratio,4.6142
+moresca_trk_fast_shrink,die_area_um2,2.51385e+06
+moresca_trk_fast_shrink,excepted_endpoints,15250
+moresca_trk_fast_shrink,exceptions,15
+moresca_trk_fast_shrink,hold_slack_ns,0.066835
+moresca_trk_fast_shrink,lane_chip_rate_multiple,14.7053
+moresca_trk_fast_shrink,max_delays_ns,15.233
+moresca_trk_fast_shrink,period_ns,7.233
+moresca_trk_fast_shrink,power_mw,47.8926
+moresca_trk_fast_shrink,setup_slack_ns,0.173437
+moresca_trk_fast_shrink,synth_cells,36816
+moresca_trk_fast_shrink,timed_endpoints,49843
+moresca_trk_fast_shrink,wire_length_um,2.64044e+06
 moresca_trk_lp,bench_chip_rate_multiple,26.14
 moresca_trk_lp,bench_lanes,2
 moresca_trk_lp,bench_subblock_cycles,156.68
