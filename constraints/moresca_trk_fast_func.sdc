@@ -35,31 +35,31 @@ set_load 0.020 [all_outputs]
 # Core-clock port budgets
 # The chip's tree is balanced against release 1.1's insertion, which this
 # block's own may miss by up to 50 ps, so each core-clock budget of the
-# specification is widened by that much for setup and for hold.
+# specification is widened by that much for setup and for hold: 3.75 ns
+# for 3.7, 3.35 for 3.3, 4.15 for 4.1 and -0.05 for 0.
 set core_ref [at_mean_arrival clk]
-set insertion_margin 0.05
 
 # Sample port, north
 set sample_in [get_ports {smp_valid smp_first smp_lane* smp_data*}]
-set_input_delay {*}$core_ref -max [expr {3.7 + $insertion_margin}] $sample_in
-set_input_delay {*}$core_ref -min [expr {-$insertion_margin}] $sample_in
-set_output_delay {*}$core_ref -max [expr {3.7 + $insertion_margin}] [get_ports smp_ready*]
-set_output_delay {*}$core_ref -min [expr {-$insertion_margin}] [get_ports smp_ready*]
+set_input_delay {*}$core_ref -max 3.75 $sample_in
+set_input_delay {*}$core_ref -min -0.05 $sample_in
+set_output_delay {*}$core_ref -max 3.75 [get_ports smp_ready*]
+set_output_delay {*}$core_ref -min -0.05 [get_ports smp_ready*]
 
 # Descriptor and symbol ports, west
 set west_in [get_ports {dsc_valid dsc_last dsc_lane* dsc_data* sym_valid sym_first sym_lane* sym_data*}]
 set west_out [get_ports {dsc_ready* sym_ready*}]
-set_input_delay {*}$core_ref -max [expr {3.3 + $insertion_margin}] $west_in
-set_input_delay {*}$core_ref -min [expr {-$insertion_margin}] $west_in
-set_output_delay {*}$core_ref -max [expr {3.3 + $insertion_margin}] $west_out
-set_output_delay {*}$core_ref -min [expr {-$insertion_margin}] $west_out
+set_input_delay {*}$core_ref -max 3.35 $west_in
+set_input_delay {*}$core_ref -min -0.05 $west_in
+set_output_delay {*}$core_ref -max 3.35 $west_out
+set_output_delay {*}$core_ref -min -0.05 $west_out
 
 # Estimate port, south
 set estimate_out [get_ports {est_valid est_last est_data*}]
-set_input_delay {*}$core_ref -max [expr {4.1 + $insertion_margin}] [get_ports est_ready]
-set_input_delay {*}$core_ref -min [expr {-$insertion_margin}] [get_ports est_ready]
-set_output_delay {*}$core_ref -max [expr {4.1 + $insertion_margin}] $estimate_out
-set_output_delay {*}$core_ref -min [expr {-$insertion_margin}] $estimate_out
+set_input_delay {*}$core_ref -max 4.15 [get_ports est_ready]
+set_input_delay {*}$core_ref -min -0.05 [get_ports est_ready]
+set_output_delay {*}$core_ref -max 4.15 $estimate_out
+set_output_delay {*}$core_ref -min -0.05 $estimate_out
 
 # APB, east
 set apb_ref [at_mean_arrival pclk]
