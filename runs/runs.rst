@@ -181,6 +181,41 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - 29 (A), 27 (B) spare cells; 42.22 mW (A), 41.93 mW (B)
+   * - Speed grade, through the tree with release 2.0's SRAM adjustment
+       (4dd8e20)
+     - clock tree, ``make groups``
+     - -0.037 (A), +0.089 (B), estimated wires
+     - not read
+     - not read
+     - not run
+     - not run
+     - SRAM read the only failing group (17 endpoints in A)
+   * - Speed grade, first routed layouts (4dd8e20)
+     - GDS, flow's extraction
+     - +0.282 (A), +0.242 (B)
+     - 0
+     - +0.05 (A)
+     - 0
+     - not run
+     - ``clk`` insertion +37 (A) and +90 ps (B); capture registers up to
+       658 µm from their pins
+   * - Speed grade, capture registers moved before the tree
+     - GDS, flow's extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - tree 11 or 12 levels instead of 10; ``clk`` insertion up to
+       +0.15 ns after six upsized trunk levels
+   * - Speed grade, recorded sign-off (layouts of 28d7f41)
+     - sign-off and own checks, SIGNOFF PASS for both
+     - +0.293 (A), +0.173 (B)
+     - 0
+     - +0.067 (A), +0.067 (B)
+     - 0
+     - 0
+     - 47.45 mW (A), 47.89 mW (B); 14.71 times the chip rate per lane
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
