@@ -422,6 +422,32 @@ release-defs``).
      - 0.065%
      - 0.098%
 
+.. list-table:: Worst paths of the recorded runs (sign-off's slack items; ``pclk`` from ``make port-insertion``)
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``clk`` setup, slow corner
+     - +0.293 ns, ring SRAM ``A_DOUT[1]`` to its capture register (lane 0)
+     - +0.173 ns, lane 0's interpolator ``total_q[10]`` to the loop's
+       ``delay_step[24]``
+   * - ``clk`` output setup, slow corner
+     - +1.467 ns, ``est_data[7]``
+     - +1.472 ns, ``est_last``
+   * - ``pclk`` setup, slow corner
+     - +8.260 ns, ``paddr[10]`` to ``prdata[23]``'s register
+     - +8.329 ns, ``paddr[8]`` to ``pslverr``'s register
+   * - Hold, fast corner
+     - +0.067 ns, lane 1's symbol write address into ``A_ADDR[5]``
+     - +0.067 ns, ``sym_lane[1]`` to the symbol router's port register
+   * - ``pclk`` hold, fast corner
+     - +0.139 ns, ``pwdata[7]`` to ``cross_write_data[7]``
+     - +0.159 ns, ``pwdata[1]`` to ``cross_write_data[1]``
+   * - Scan shift, setup and hold
+     - +3.146 ns (a crossing register), +0.067 ns
+     - +2.553 ns (a crossing register), +0.095 ns
+
 The power breakdown (``make power-breakdown`` with the four runs) grows
 every group by 11 to 13%, near the clock ratio of 12.5%, except revision
 B's clock network, which grows by 18% and was not broken down further.
