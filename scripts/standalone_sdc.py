@@ -26,11 +26,13 @@ def read_arrivals(path, corner):
 
 
 def resolve(direction, bound, budget, arrival):
-    # Inputs launch from the reference pin, outputs are captured there
+    # Take the reference pin's arrival on the data path's side, as sign-off
+    # does for inputs and outputs alike. Outputs taken on the capture side
+    # read their hold 86 ps below sign-off's in the speed grade.
     _, early, late = arrival
     if direction == "input":
         return budget + (late if bound == "max" else early)
-    return budget - (early if bound == "max" else late)
+    return budget - (late if bound == "max" else early)
 
 
 def main():
