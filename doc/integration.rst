@@ -759,3 +759,220 @@ used cells are no longer ``dont_touch``.
    * - ``spare_r1_c15``
      - nand2, or2, mux2
      - nand2, or2, mux2
+
+Speed grade (release 3.0)
+-------------------------
+
+Release 3.0 is a speed grade of release 2.1 for a core clock of
+138.24 MHz. It has release 2.1's function (``ID`` reads 0x4D54_0202), cell
+name, ports, modes and scan protocol, and the chip sees the same die, pins
+and pin order: the pin tables of each outline equal release 2.1's and
+release 1.1's, and revision B's kept edges equal revision A's (``make
+fast-pin-identity``, ``build/handoff/pin_identity_fast.txt``). Placement,
+clock tree and routing are new, so take every view from the release 3.0
+set in ``build/handoff/moresca_trk_fast/`` (revision A) and
+``build/handoff/moresca_trk_fast_shrink/`` (revision B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+   * - ``clk``
+     - 7.233 ns (138.24 MHz), 0.25 ns setup and 50 ps hold uncertainty
+   * - ``pclk``, scan shift
+     - 20 ns, and 40 ns for both clocks in shift, as before
+   * - Port budgets
+     - the specification's 3.7 ns (samples), 3.3 ns (descriptors and
+       symbols), 4.1 ns (estimates) and 8 ns (APB), from the block's mean
+       clock arrival
+   * - Insertion margin
+     - the block meets every core-clock budget with 50 ps more, for setup
+       and hold, so its ports hold when its insertion is up to 50 ps off
+       the published one
+   * - APB access
+     - ends within 16 ``pclk`` cycles, as at 122.88 MHz
+
+The published insertion is release 1.1's. The block's own, measured at
+the port registers with the flow's extraction (``make clocks``), is:
+
+.. list-table:: Mean clock arrival at the port registers (ns)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Release 1.1, A
+     - Release 3.0, A
+     - Release 1.1, B
+     - Release 3.0, B
+   * - ``clk``, slow
+     - 1.681
+     - 1.709
+     - 1.688
+     - 1.701
+   * - ``clk``, fast
+     - 0.776
+     - 0.781
+     - 0.747
+     - 0.765
+   * - ``pclk``, slow
+     - 0.597
+     - 0.567
+     - 0.376
+     - 0.353
+   * - ``pclk``, fast
+     - 0.264
+     - 0.242
+     - 0.158
+     - 0.152
+
+Each SRAM's clock leads its read-capture registers by 0.33 to 0.79 ns at
+the slow corner and 0.17 to 0.33 ns at the fast corner, and the capture
+registers lie within 59 µm of their data pins. The lead is inside the
+block, so the chip sees nothing of it beyond the timing views.
+
+Their power at the sustained workload and their timing figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Power, sustained workload at 138.24 MHz (release 2.1 at 122.88 MHz)
+     - 47.45 mW (42.22 mW)
+     - 47.89 mW (41.93 mW)
+   * - Setup slack, slow corner, functional
+     - +0.293 ns
+     - +0.173 ns
+   * - Hold slack, fast corner, functional
+     - +0.067 ns
+     - +0.067 ns
+   * - Worst port-path figure less the insertion change (``make
+       port-insertion``)
+     - +0.062 ns (west input hold)
+     - +0.049 ns (west input hold)
+   * - ``clk`` and ``pclk`` pin capacitance, slow view
+     - 41.9 fF and 13.4 fF
+     - 36.7 fF and 65.1 fF
+   * - Area in the timing views (the die)
+     - 2,871,151.92 µm²
+     - 2,513,853.01 µm²
+
+The slacks are those of the recorded sign-off runs (run record Speed
+grade), and the hand-off's slack check put the stand-alone constraints
+within 5 ps of them in all 12 mode, corner and check combinations of each
+revision. The ``clk`` pin capacitance is that of the tree's first
+buffer, an ``sg13g2_buf_16`` in both outlines. The power leaves 2.55 mW (A) and 2.11 mW (B) of the block's
+50.0 mW budget.
+
+Spare cells
+~~~~~~~~~~~
+
+Each outline holds the 32 spare groups of release 2.0, with the same
+names, cells and ties, placed anew. The table gives the lower-left corner
+of each group's cells in the routed layout. It was written by
+``scripts/spare_cells.py`` from the routed DEFs of release 3.0's recorded
+runs. All 288 usable spare cells are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Revision A, x and y (µm)
+     - Revision B, x and y (µm)
+   * - ``spare_r0_c00``
+     - 117.60, 328.86
+     - 112.80, 302.40
+   * - ``spare_r0_c01``
+     - 319.20, 328.86
+     - 323.04, 306.18
+   * - ``spare_r0_c02``
+     - 532.32, 328.86
+     - 533.28, 306.18
+   * - ``spare_r0_c03``
+     - 743.04, 332.64
+     - 752.64, 302.40
+   * - ``spare_r0_c04``
+     - 948.00, 328.86
+     - 952.32, 302.40
+   * - ``spare_r0_c05``
+     - 1160.64, 332.64
+     - 1165.92, 302.40
+   * - ``spare_r0_c06``
+     - 1376.64, 328.86
+     - 1375.20, 302.40
+   * - ``spare_r0_c07``
+     - 1582.56, 332.64
+     - 1585.92, 306.18
+   * - ``spare_r0_c08``
+     - 1793.28, 328.86
+     - 1797.12, 306.18
+   * - ``spare_r0_c09``
+     - 2002.56, 328.86
+     - 2001.12, 302.40
+   * - ``spare_r0_c10``
+     - 2214.24, 332.64
+     - 2215.20, 306.18
+   * - ``spare_r0_c11``
+     - 2423.52, 328.86
+     - 2419.68, 302.40
+   * - ``spare_r0_c12``
+     - 2641.44, 332.64
+     - 2636.64, 302.40
+   * - ``spare_r0_c13``
+     - 2844.48, 328.86
+     - 2848.32, 306.18
+   * - ``spare_r0_c14``
+     - 3059.52, 328.86
+     - 3054.24, 302.40
+   * - ``spare_r0_c15``
+     - 3270.72, 328.86
+     - 3264.96, 302.40
+   * - ``spare_r1_c00``
+     - 113.76, 514.08
+     - 110.88, 434.70
+   * - ``spare_r1_c01``
+     - 326.88, 514.08
+     - 323.52, 434.70
+   * - ``spare_r1_c02``
+     - 534.72, 514.08
+     - 529.44, 434.70
+   * - ``spare_r1_c03``
+     - 745.92, 514.08
+     - 741.12, 434.70
+   * - ``spare_r1_c04``
+     - 955.20, 514.08
+     - 958.08, 434.70
+   * - ``spare_r1_c05``
+     - 1163.04, 514.08
+     - 1172.16, 434.70
+   * - ``spare_r1_c06``
+     - 1375.20, 510.30
+     - 1373.76, 438.48
+   * - ``spare_r1_c07``
+     - 1586.88, 514.08
+     - 1583.52, 434.70
+   * - ``spare_r1_c08``
+     - 1799.04, 514.08
+     - 1797.12, 434.70
+   * - ``spare_r1_c09``
+     - 2008.80, 514.08
+     - 2008.80, 434.70
+   * - ``spare_r1_c10``
+     - 2221.44, 510.30
+     - 2217.60, 434.70
+   * - ``spare_r1_c11``
+     - 2424.96, 514.08
+     - 2429.28, 434.70
+   * - ``spare_r1_c12``
+     - 2637.60, 517.86
+     - 2641.44, 434.70
+   * - ``spare_r1_c13``
+     - 2851.20, 514.08
+     - 2846.88, 438.48
+   * - ``spare_r1_c14``
+     - 3062.88, 514.08
+     - 3062.88, 434.70
+   * - ``spare_r1_c15``
+     - 3266.88, 514.08
+     - 3266.40, 434.70
