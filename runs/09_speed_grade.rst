@@ -342,8 +342,9 @@ sign-off runs of release 2.1 (recorded runs of the layouts of commit
      - 1.542 (south input)
      - 0.035 (west input, ``sym_data[29]``)
 
-None is negative, so none is open. Release 2.0's figures come from its
-sign-off runs in the release run below.
+None is negative, so none is open. Release 2.0's figures, from its
+sign-off runs in the release run below, are 0.024 ns (A) and 0.035 ns (B)
+on west input hold.
 
 Sign-off
 --------
@@ -473,3 +474,39 @@ Not checked: the insertion stage and ``make clocks`` read the flow's
 extraction, not sign-off's. The APB bench runs on the RTL without stream
 traffic. The output paths of the port figure are read below sign-off's,
 as above.
+
+Release run
+-----------
+
+``make release`` ran from a clean checkout of commit 4963ed3 with an empty
+build folder and took 108 minutes on 15 cores, 96 of them for ``make
+signoff``. The speed grade's layouts rebuilt byte-identical to the
+recorded runs, with the same insertion stage:
+
+.. code-block:: text
+
+   insertion: clk port registers at 1.726 ns, 1.691 ns after 2 trunk levels, target 1.681 ns
+   insertion: clk port registers at 1.774 ns, 1.701 ns after 2 trunk levels, target 1.688 ns
+   SIGNOFF PASS moresca_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_shrink: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_shrink_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_shrink: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_lp_shrink_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_fast: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS moresca_trk_fast_shrink: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0 took 96 min
+
+The release bars leave out the DRC deck's extra rules for a design of
+over 10,000 cells, so those rules stand on the recorded runs. The size
+items read 34,792 cells (3.0), 34,680 (2.0), 37,982 (1.0) and 57,371 (the
+derivative) against the bar of 63,000. Every own check passed, and
+release 2.0's port figure less its insertion change came out 0.024 ns (A)
+and 0.035 ns (B), both on west input hold (``sym_data[10]`` and
+``sym_data[29]``), with 1.775 and 1.542 ns as the worst setup figures.
+``make release-defs`` found all eleven DEFs equal to the list, and ``make
+handoff`` wrote the views of all eleven layouts, 22 of 22 slack checks
+within 5 ps of sign-off (0 of 12 figures off in each).
