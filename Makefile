@@ -671,12 +671,18 @@ metal-signoff-variant: $(METAL_FROZEN_START)
 
 LP_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_eco/6_final.def
 LP_SHRINK_ECO_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/lp_shrink_eco/6_final.def
+# Pin tables of a release's two outlines (A, B) against the release before it
+# (PREVIOUS_A, PREVIOUS_B) and release 1.1 of the same outline, and between them
+define pin_identity_release
+	python3 scripts/pin_identity.py --same-outline $(3) $(1)
+	python3 scripts/pin_identity.py --same-outline $(4) $(2)
+	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(1)
+	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(2)
+	python3 scripts/pin_identity.py $(1) $(2)
+endef
+
 metal-pin-identity:
-	python3 scripts/pin_identity.py --same-outline $(LP_DEF) $(LP_ECO_DEF)
-	python3 scripts/pin_identity.py --same-outline $(LP_SHRINK_DEF) $(LP_SHRINK_ECO_DEF)
-	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(LP_ECO_DEF)
-	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(LP_SHRINK_ECO_DEF)
-	python3 scripts/pin_identity.py $(LP_ECO_DEF) $(LP_SHRINK_ECO_DEF)
+	$(call pin_identity_release,$(LP_ECO_DEF),$(LP_SHRINK_ECO_DEF),$(LP_DEF),$(LP_SHRINK_DEF))
 
 # Setup endpoints by group at one stage (STAGE=3_3_place_gp, 4_1_cts or 6_final),
 # or hold at the fast corner with CORNER=fast
@@ -719,11 +725,7 @@ fast-signoff-variant: final $(FAST_START)
 FAST_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/fast/6_final.def
 FAST_SHRINK_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/fast_shrink/6_final.def
 fast-pin-identity:
-	python3 scripts/pin_identity.py --same-outline $(LP_ECO_DEF) $(FAST_DEF)
-	python3 scripts/pin_identity.py --same-outline $(LP_SHRINK_ECO_DEF) $(FAST_SHRINK_DEF)
-	python3 scripts/pin_identity.py --same-outline $(BASE_ECO_DEF) $(FAST_DEF)
-	python3 scripts/pin_identity.py --same-outline $(SHRINK_ECO_DEF) $(FAST_SHRINK_DEF)
-	python3 scripts/pin_identity.py $(FAST_DEF) $(FAST_SHRINK_DEF)
+	$(call pin_identity_release,$(FAST_DEF),$(FAST_SHRINK_DEF),$(LP_ECO_DEF),$(LP_SHRINK_ECO_DEF))
 
 # The speed grade's SRAM window must reject release 2.0's revision A, whose
 # SRAM clocks lead by 0.10 to 0.36 ns and whose queue capture registers lie far
