@@ -58,7 +58,7 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 }
 
 # Move SRAM read-capture registers in front of their data pins
-# Moved before the tree, they made it one or two levels deeper and 0.17 to
+# Moved before the tree, they made it one or two levels deeper and 0.1 to
 # 0.3 ns later, so they move once it is built, on their own leaf nets.
 if {[info exists ::env(CAPTURE_DISTANCE_UM)]} {
     source [file join [file dirname [info script]] capture_place.tcl]
