@@ -510,3 +510,17 @@ and 0.035 ns (B), both on west input hold (``sym_data[10]`` and
 ``make release-defs`` found all eleven DEFs equal to the list, and ``make
 handoff`` wrote the views of all eleven layouts, 22 of 22 slack checks
 within 5 ps of sign-off (0 of 12 figures off in each).
+
+``make release`` ran again from a clean checkout of commit 407c2a4, which
+adds one make function for the pin tables of releases 2.1 and 3.0
+(``metal-pin-identity`` and ``fast-pin-identity``) and mends a comment,
+with an empty build folder on a new machine. It took 107 minutes, 97 of
+them for ``make signoff``, with the same insertion lines and eleven
+SIGNOFF PASS lines as above, every own check passed, ``make
+release-defs`` found all eleven DEFs equal to the list, and ``make
+handoff`` wrote the views of all eleven layouts, 0 of 12 figures off by
+more than 5 ps in each. The views are written one corner to a session
+(integration notes, section Hand-off views); in this run the first
+entry of ``est_valid``'s clock-to-output table reads 2.732 ns in revision
+A's slow functional view and 1.163 ns in its fast one (revision B: 2.542
+and 1.089 ns), so the fast view carries the fast corner's delays.
