@@ -512,9 +512,9 @@ handoff`` wrote the views of all eleven layouts, 22 of 22 slack checks
 within 5 ps of sign-off (0 of 12 figures off in each).
 
 ``make release`` ran again from a clean checkout of commit 407c2a4, which
-adds one make function for the pin tables of releases 2.1 and 3.0
-(``metal-pin-identity`` and ``fast-pin-identity``) and mends a comment,
-with an empty build folder on a new machine. It took 107 minutes, 97 of
+differs from commit 4963ed3 in the documents, in one make function for
+the pin tables of releases 2.1 and 3.0 (``metal-pin-identity`` and
+``fast-pin-identity``) and in a comment, with an empty build folder on a new machine. It took 107 minutes, 97 of
 them for ``make signoff``, with the same insertion lines and eleven
 SIGNOFF PASS lines as above, every own check passed, ``make
 release-defs`` found all eleven DEFs equal to the list, and ``make
