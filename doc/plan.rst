@@ -987,7 +987,7 @@ data pin moves in front of the pin, into the first three rows outside the
 capture registers. Moved registers that lie over 100 µm from their old
 leaf buffer get a buffer of their own for each run of up to eight, fed from
 the leaf's input. Moved before the tree, the registers made it one or two
-levels deeper (12 instead of 10) and its insertion 0.17 to 0.3 ns later.
+levels deeper (11 or 12 instead of 10) and its insertion 0.1 to 0.3 ns later.
 
 The SRAM inputs come from the lane control's ring-read registers and from
 ``smp_data`` through the write bypass, and get the period less the lead.
