@@ -2,15 +2,16 @@
 
 SIM_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-             $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+             $(SIM_SRAM_DIR)/$(RING_SRAM).v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
              $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              tb/cells/sg13g2_slgcp_1.v
 
 # The two-lane block, its low-power revision (VARIANT lp or lp_shrink) on release 1.1's sources, its
 # metal-only change (VARIANT lp_eco or lp_shrink_eco) and its speed grade (VARIANT fast or
-# fast_shrink) on release 2.1's sources, or with DESIGN=moresca_trk3 the three-lane derivative on
-# release 1.1's sources
+# fast_shrink) on release 2.1's sources, its compact derivative (VARIANT compact) on release 2.1's
+# sources with its own ring, or with DESIGN=moresca_trk3 the three-lane derivative on release 1.1's
+# sources
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
 SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk3.json"))["files"]))')
@@ -26,8 +27,9 @@ SIM_BENCH = $(BUILD)/eco/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE =
 SIM_BUILD = build/sim/$(VARIANT)
 BENCH_RUN ?= +test=edges +case=edges
-else ifneq ($(filter lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT)),)
-SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))')
+else ifneq ($(filter lp_eco lp_shrink_eco fast fast_shrink compact,$(VARIANT)),)
+SIM_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    designs/moresca_trk_$(if $(filter compact,$(VARIANT)),compact,lp_eco).json)
 SIM_SOURCES = $(BUILD)/eco21/src/patched
 SIM_BENCH = $(BUILD)/eco21/src/tb/moresca_trk_tb.sv
 SIM_TOP_DEFINE =
@@ -136,7 +138,8 @@ HELD_THREADS ?= 4
 HELD_PERIOD = $(if $(filter fast fast_shrink,$(VARIANT)),7.233,8.138)
 HELD_BUILD = $(BUILD)/held/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 ifeq ($(NETLIST),rtl)
-HELD_DUT = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_lp_eco.json"))["files"]))') \
+HELD_DUT = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               designs/moresca_trk_$(if $(filter compact,$(VARIANT)),compact,lp_eco).json) \
            $(HELD_SOURCES)/tb/held_capture_probe.sv --top held_capture_probe
 HELD_BUILD = $(BUILD)/held/rtl
 else

@@ -7,6 +7,9 @@ set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "moresca_trk
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
 file mkdir $out_dir
 
 # Read the slow corner, macros last so the cells set the units

@@ -5,7 +5,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
 # Synthesis: OUT_DIR THREADS SDC FILES...
-SYNTHESIZE = SYNTH_TOP=$(DESIGN) $(GATESYN) tools/synth.tcl
+SYNTHESIZE = SYNTH_TOP=$(DESIGN) SYNTH_MACROS="$(SRAMS)" $(GATESYN) tools/synth.tcl
 
 # Reference model of the RTL for the equivalence check: OUT FILES...
 EQUIV_REFERENCE = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_STDCELL_LIB) $(foreach m,$(SRAMS),--lib $(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) --remove-port scan_out -o
