@@ -6,7 +6,8 @@ BUILD := build
 
 # The two-lane block of releases 1.0 and 1.1, its low-power revision of
 # release 2.0 (VARIANT lp or lp_shrink), its speed grade of release 3.0
-# (VARIANT fast or fast_shrink), or the three-lane derivative
+# (VARIANT fast or fast_shrink), its compact derivative of release 4.0
+# (VARIANT compact), or the three-lane derivative
 DESIGN ?= moresca_trk
 ifeq ($(DESIGN),moresca_trk3)
   DESIGN_JSON ?= designs/moresca_trk3.json
@@ -24,6 +25,10 @@ else ifneq ($(filter fast fast_shrink,$(VARIANT)),)
   DESIGN_JSON ?= designs/moresca_trk_fast.json
   FLOW_CONFIG = flow/moresca_trk_fast.mk
   SYNTH_DIR = $(BUILD)/fast/synth
+else ifeq ($(VARIANT),compact)
+  DESIGN_JSON ?= designs/moresca_trk_compact.json
+  FLOW_CONFIG = flow/moresca_trk_compact.mk
+  SYNTH_DIR = $(BUILD)/compact/synth
 else
   DESIGN_JSON ?= design.json
   FLOW_CONFIG = flow/config.mk
@@ -36,7 +41,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+RING_SRAM = RM_IHPSG13_1P_512x$(if $(filter compact,$(VARIANT)),64,32)_c2_bm_bist
+export SRAMS = $(RING_SRAM) RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RELEASE_SDC = constraints/moresca_trk_func.sdc
@@ -48,13 +54,14 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(findstring shrink,$(VARIANT)),_shrink)_power.toml
+POWER_SOURCES = signoff/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(filter compact,$(VARIANT)),_compact)$(if \
+    $(findstring shrink,$(VARIANT)),_shrink)_power.toml
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
-    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
+    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs ring-gates ring-gates-fails release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
     clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail metal-picture
 
 all: place
@@ -77,11 +84,50 @@ ifneq ($(filter lp lp_shrink lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT)),)
 SYNTH_GATING = SYNTH_UNGATED=$(LP_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
 $(SYNTH_NETLIST): $(LP_UNGATED) $(LP_SYNTH_SDC)
 endif
+ifeq ($(VARIANT),compact)
+SYNTH_GATING = SYNTH_UNGATED=$(COMPACT_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
+$(SYNTH_NETLIST): $(COMPACT_UNGATED) $(LP_SYNTH_SDC)
+endif
 $(LP_UNGATED): $(BUILD)/eco/synth/moresca_trk.v flow/ungated_registers.tcl flow/clock_plan.tcl
 	@mkdir -p $(dir $@)
 	NETLIST=$< OUT=$@ $(LAYOUT_TCL) flow/ungated_registers.tcl > $(BUILD)/lp/ungated_registers.log 2>&1 \
 	    || { tail -20 $(BUILD)/lp/ungated_registers.log; exit 1; }
 	grep '^ungated_registers:' $(BUILD)/lp/ungated_registers.log
+
+# Release 4.0 keeps release 2.0's gating scope, with its ungated list drawn
+# from an ungated synthesis of its own RTL, whose ring registers release 1.1's
+# netlist cannot name
+COMPACT_UNGATED_DIR = $(BUILD)/compact/ungated
+COMPACT_UNGATED = $(BUILD)/compact/ungated_registers.txt
+$(COMPACT_UNGATED_DIR)/moresca_trk.v: $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(COMPACT_UNGATED_DIR)
+	$(SYNTHESIZE) $(COMPACT_UNGATED_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(COMPACT_UNGATED_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(COMPACT_UNGATED_DIR)/synth.log; exit 1; }
+$(COMPACT_UNGATED): $(COMPACT_UNGATED_DIR)/moresca_trk.v flow/ungated_registers.tcl flow/clock_plan.tcl
+	NETLIST=$< OUT=$@ $(LAYOUT_TCL) flow/ungated_registers.tcl > $(BUILD)/compact/ungated_registers.log 2>&1 \
+	    || { tail -20 $(BUILD)/compact/ungated_registers.log; exit 1; }
+	grep '^ungated_registers:' $(BUILD)/compact/ungated_registers.log
+
+# No inferred gate may clock a register within four cells of a ring SRAM
+ring-gates: $(SYNTH_NETLIST)
+	@test "$(VARIANT)" = compact || { echo "ring-gates: VARIANT must be compact"; exit 1; }
+	NETLIST=$(SYNTH_NETLIST) $(LAYOUT_TCL) flow/ring_gates.tcl > $(BUILD)/compact/ring_gates.log 2>&1; \
+	    status=$$?; grep '^ring_gates:' $(BUILD)/compact/ring_gates.log | tail -3; test $$status -eq 0
+
+# The listing must name the ring's registers when the ungated list is empty
+COMPACT_ALL_GATED_DIR = $(BUILD)/compact/all_gated
+ring-gates-fails:
+	@test "$(VARIANT)" = compact || { echo "ring-gates-fails: VARIANT must be compact"; exit 1; }
+	@mkdir -p $(COMPACT_ALL_GATED_DIR)
+	: > $(COMPACT_ALL_GATED_DIR)/ungated_registers.txt
+	SYNTH_UNGATED=$(COMPACT_ALL_GATED_DIR)/ungated_registers.txt SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 \
+	    SYNTH_GATE_MAX_BITS=8 $(SYNTHESIZE) $(COMPACT_ALL_GATED_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(COMPACT_ALL_GATED_DIR)/synth.log 2>&1 || { tail -20 $(COMPACT_ALL_GATED_DIR)/synth.log; exit 1; }
+	NETLIST=$(COMPACT_ALL_GATED_DIR)/moresca_trk.v $(LAYOUT_TCL) flow/ring_gates.tcl > $(COMPACT_ALL_GATED_DIR)/ring_gates.log 2>&1; \
+	    test $$? -eq 1
+	grep '^ring_gates: [0-9]* of' $(COMPACT_ALL_GATED_DIR)/ring_gates.log
+	grep -q 'u_ring.queue0.* is clocked by .*clockgate' $(COMPACT_ALL_GATED_DIR)/ring_gates.log
+	@echo "ring-gates-fails: the ring's write queue behind inferred gates was listed"
 
 # The derivative's RTL is release 1.1's patched copy
 $(ECO_SRC)/rtl/%.v: | $(ECO_SRC)/patched ;
@@ -118,9 +164,9 @@ $(RESULTS)/2_2_floorplan_macro.odb: flow/layout_plan.tcl flow/macros.tcl
 	@rm -f $@
 $(RESULTS)/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
 	@rm -f $@
-$(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl $(if $(filter fast%,$(VARIANT)),flow/capture_place.tcl)
+$(RESULTS)/4_1_cts.odb: flow/cts_post.tcl flow/clock_plan.tcl $(if $(filter fast% compact,$(VARIANT)),flow/capture_place.tcl)
 	@rm -f $@
-ifneq ($(filter lp lp_shrink fast fast_shrink,$(VARIANT)),)
+ifneq ($(filter lp lp_shrink fast fast_shrink compact,$(VARIANT)),)
 HOOK_STAGES = $(RESULTS)/3_3_place_gp.odb $(RESULTS)/5_1_grt.odb
 $(RESULTS)/3_3_place_gp.odb: flow/spare_cells.tcl
 	@rm -f $@
@@ -232,9 +278,10 @@ clock_report = ODB=$(1)/6_final.odb SDC=$(CURDIR)/$(4) SPEF=$(1)/6_final.spef CO
     $(LAYOUT_TCL) flow/report_clocks.tcl > $(3) 2>&1
 
 # The speed grade's SRAM window: read-capture registers 0.3 to 0.8 ns after
-# the SRAM clock at the slow corner, and within 60 um of a data pin
+# the SRAM clock at the slow corner, and within 60 um of a data pin; the
+# compact derivative's capture registers also within 60 um
 sram_window = $(if $(filter fast fast_shrink,$(1)),SRAM_LEAD_CAPTURE=1 SRAM_LEAD_SLOW_MIN=0.3 SRAM_LEAD_MAX=0.8 \
-    SRAM_CAPTURE_DISTANCE=60)
+    SRAM_CAPTURE_DISTANCE=60,$(if $(filter compact,$(1)),SRAM_CAPTURE_DISTANCE=60))
 SRAM_WINDOW = $(call sram_window,$(VARIANT))
 
 # Release 1.1's clock reports, written once for every revision compared with them
@@ -308,7 +355,8 @@ pin-identity-fails:
 
 # Hand-off views of both revisions, from their routed databases and sign-off runs
 HANDOFF = $(BUILD)/handoff
-REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
+REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(filter compact,$(VARIANT)),_compact)$(if \
+    $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 REVISION_LETTER = $(if $(findstring shrink,$(VARIANT)),B,A)
 VIEW_RELEASE = $(if $(filter fast%,$(VARIANT)),3.0,$(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0))))
 VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )$(if $(filter fast%,$(VARIANT)),speed grade )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE)))

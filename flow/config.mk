@@ -6,7 +6,7 @@
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAMS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Design and kit
 export DESIGN_NAME ?= moresca_trk

@@ -23,7 +23,11 @@ proc read_corner_libraries {corner} {
         }
     }
     read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+    if {[info exists ::env(SRAMS)]} {
+        set srams $::env(SRAMS)
+    }
+    foreach sram $srams {
         read_liberty $sram_lib/${sram}_$sram_corner.lib
     }
 }

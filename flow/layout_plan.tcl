@@ -65,26 +65,54 @@ proc lane_count {} {
     return [llength [macros_of RM_IHPSG13_1P_512x16_c2_bm_bist]]
 }
 
-# Return {x0 x1} free of macros on the south edge west of the record queue, for
+# Side of the record queue that holds the estimate pins
+proc estimate_side {} {
+    if {[info exists ::env(ESTIMATE_PIN_SIDE)]} {
+        return $::env(ESTIMATE_PIN_SIDE)
+    }
+    return west
+}
+
+# Return {x0 x1} free of macros on the south edge beside the record queue, for
 # the estimate pins
 proc estimate_span {} {
     set record_west ""
-    set west_end ""
+    set record_east ""
     foreach entry [macro_plan] {
         lassign $entry inst x y orient
         if {$orient ne "MX"} continue
         if {[regexp -nocase {rec} [$inst getName]]} {
             set record_west $x
+            set record_east [expr {$x + [master_width [[$inst getMaster] getName]]}]
         }
     }
+    set west_end ""
+    set east_end ""
     foreach entry [macro_plan] {
         lassign $entry inst x y orient
+        if {$orient ne "MX"} continue
         set east [expr {$x + [master_width [[$inst getMaster] getName]]}]
-        if {$orient eq "MX" && $east <= $record_west && ($west_end eq "" || $east > $west_end)} {
+        if {$east <= $record_west && ($west_end eq "" || $east > $west_end)} {
             set west_end $east
         }
+        if {$x >= $record_east && ($east_end eq "" || $x < $east_end)} {
+            set east_end $x
+        }
+    }
+    if {[estimate_side] eq "east"} {
+        return [list $record_east $east_end]
     }
     return [list $west_end $record_west]
+}
+
+# Return the ring SRAM master: one wide macro a lane, or a pair of narrow ones
+proc ring_master {} {
+    foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+        if {[llength [macros_of $master]]} {
+            return $master
+        }
+    }
+    error "the block has no ring SRAMs"
 }
 
 # Return a list of {instance x y orientation} for every SRAM
@@ -97,15 +125,17 @@ proc macro_plan {} {
     set plan {}
 
     # North strip: each lane's ring SRAMs above its column, R0 so the pins face south
-    set ring_width [master_width RM_IHPSG13_1P_512x32_c2_bm_bist]
-    set ring_height [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist] getHeight] \
+    set ring [ring_master]
+    set rings_per_lane [expr {[llength [macros_of $ring]] / $lanes}]
+    set ring_width [master_width $ring]
+    set ring_height [expr {[[[ord::get_db] findMaster $ring] getHeight] \
                            / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set free_west [expr {$centre - $::plan_sample_gap / 2.0}]
     set free_east [expr {$centre + $::plan_sample_gap / 2.0}]
     set lefts {}
     for {set lane 0} {$lane < $lanes} {incr lane} {
         set mid [expr {$cx0 + ($lane + 0.5) * $column}]
-        set pair [expr {2 * $ring_width + $gap}]
+        set pair [expr {$rings_per_lane * $ring_width + ($rings_per_lane - 1) * $gap}]
         set left [expr {$mid - $pair / 2.0}]
         if {$lanes % 2 == 1 && $lane == ($lanes - 1) / 2} {
             # The middle lane's pair straddles the sample gap
@@ -122,14 +152,14 @@ proc macro_plan {} {
     }
     set y [expr {$cy1 - $ring_height}]
     set rings {}
-    foreach inst [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+    foreach inst [macros_of $ring] {
         dict lappend rings [lane_of [$inst getName]] $inst
     }
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        if {![dict exists $rings $lane] || [llength [dict get $rings $lane]] != 2} {
-            error "lane $lane has no pair of ring SRAMs"
+        if {![dict exists $rings $lane] || [llength [dict get $rings $lane]] != $rings_per_lane} {
+            error "lane $lane has not $rings_per_lane ring SRAMs"
         }
-        foreach inst [dict get $rings $lane] x [lindex $lefts $lane] {
+        foreach inst [dict get $rings $lane] x [lrange [lindex $lefts $lane] 0 [expr {$rings_per_lane - 1}]] {
             lappend plan [list $inst [snap_away $x $ring_width $cx0 $centre] $y R0]
         }
     }
@@ -151,8 +181,12 @@ proc macro_plan {} {
     set record_x [snap_away [expr {$centre - $queue_width / 2.0}] $queue_width $cx0 $centre]
     lappend plan [list $seed $cx0 $cy0 MX]
     lappend plan [list $record $record_x $cy0 MX]
-    set taken [list [list $cx0 [expr {$cx0 + $queue_width}]] \
-                    [list [expr {$record_x - $::plan_estimate_gap}] [expr {$record_x + $queue_width}]]]
+    if {[estimate_side] eq "east"} {
+        set record_span [list $record_x [expr {$record_x + $queue_width + $::plan_estimate_gap}]]
+    } else {
+        set record_span [list [expr {$record_x - $::plan_estimate_gap}] [expr {$record_x + $queue_width}]]
+    }
+    set taken [list [list $cx0 [expr {$cx0 + $queue_width}]] $record_span]
 
     # Each lane's symbol SRAM under its column, moved aside from the queues
     set symbol_width [master_width RM_IHPSG13_1P_512x16_c2_bm_bist]

@@ -65,13 +65,13 @@ proc place_row {edge ports centre pitch} {
 set centre_x [expr {$die_width / 2.0}]
 set placed [place_row north [ports_of {smp_ready* smp_valid smp_first smp_lane* smp_data*}] $centre_x 1.92]
 
-# Place the estimates on the south edge, in the gap west of the record queue
+# Place the estimates on the south edge, in the gap beside the record queue
 # Take the widest pitch of whole track pairs up to 1.92 um that the gap allows.
 lassign [estimate_span] estimate_x0 estimate_x1
 set estimate_ports [ports_of {est_ready est_valid est_last est_data*}]
 set estimate_pitch [expr {min(1.92, floor(($estimate_x1 - $estimate_x0 - 20.0) / [llength $estimate_ports] / 0.96) * 0.96)}]
 if {$estimate_pitch < 0.96} {
-    error "the gap of [format %.2f [expr {$estimate_x1 - $estimate_x0}]] um west of the record queue is too narrow for the estimate pins"
+    error "the gap of [format %.2f [expr {$estimate_x1 - $estimate_x0}]] um [estimate_side] of the record queue is too narrow for the estimate pins"
 }
 lappend placed {*}[place_row south $estimate_ports [expr {($estimate_x0 + $estimate_x1) / 2.0}] $estimate_pitch]
 

@@ -9,7 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan_data  # noqa: E402
 
-RING = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# Ring SRAMs a lane: a pair of narrow ones, or one wide one in the compact derivative
+RINGS = {"RM_IHPSG13_1P_512x32_c2_bm_bist": 2, "RM_IHPSG13_1P_512x64_c2_bm_bist": 1}
 SYMBOLS = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 QUEUE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SAMPLE_GAP = 370.0
@@ -42,7 +43,10 @@ def utilization(args, layout, settings, sizes, checks):
     standard = sum(sizes[m][0] * sizes[m][1] + change.get(m, 0.0) for m in cells if m.startswith("sg13g2_"))
     macros = sum(sizes[m][0] * sizes[m][1] for m, *_ in layout.components.values() if m.startswith("RM_"))
     value = 100.0 * (standard + macros) / core_area
-    target, band = (55.0, 0.5) if shrunk else (48.0, 1.0)
+    if settings["variant"] == "compact":
+        target, band = 60.0, 1.0
+    else:
+        target, band = (55.0, 0.5) if shrunk else (48.0, 1.0)
     width, height = core[2] - core[0], core[3] - core[1]
     print("check: core %.2f x %.2f um (%.2f:1), scan netlist %.0f um2, macros %.0f um2" %
           (width, height, width / height, standard, macros))
@@ -92,7 +96,7 @@ def macros(layout, settings, sizes, checks, legal):
         checks.expect(status == "FIXED", "macro %s is %s, not fixed" % (name, status))
         checks.expect(core[0] - TOLERANCE <= box[0] and box[2] <= core[2] + TOLERANCE,
                       "macro %s leaves the core" % name)
-        if master == RING:
+        if master in RINGS:
             checks.expect(orient == "R0", "ring SRAM %s is %s, not R0" % (name, orient))
             checks.expect(abs(box[3] - core[3]) < TOLERANCE, "ring SRAM %s is not flush with the north edge" % name)
             checks.expect(box[2] <= centre - SAMPLE_GAP / 2 + TOLERANCE or box[0] >= centre + SAMPLE_GAP / 2 - TOLERANCE,
@@ -100,9 +104,11 @@ def macros(layout, settings, sizes, checks, legal):
         else:
             checks.expect(orient == "MX", "SRAM %s is %s, not MX" % (name, orient))
             checks.expect(abs(box[1] - core[1]) < TOLERANCE, "SRAM %s is not flush with the south edge" % name)
-    counts = {m: sum(1 for v in found.values() if v[0] == m) for m in (RING, SYMBOLS, QUEUE)}
+    counts = {m: sum(1 for v in found.values() if v[0] == m) for m in list(RINGS) + [SYMBOLS, QUEUE]}
+    counts = {m: n for m, n in counts.items() if n or m not in RINGS}
     print("check: %d macros: %s" % (len(found), ", ".join("%d %s" % (n, m) for m, n in counts.items())))
-    checks.expect(counts[RING] == 2 * counts[SYMBOLS] and counts[QUEUE] == 2,
+    rings = [m for m in RINGS if m in counts]
+    checks.expect(len(rings) == 1 and counts[rings[0]] == RINGS[rings[0]] * counts[SYMBOLS] and counts[QUEUE] == 2,
                   "macro counts %s do not fit the lanes" % counts)
     records = [v for k, v in found.items() if v[0] == QUEUE and re.search("rec", k, re.I)]
     seeds = [v for k, v in found.items() if v[0] == QUEUE and not re.search("rec", k, re.I)]
@@ -164,7 +170,7 @@ def pins(layout, settings, found, checks):
                           "port %s at y %.2f is outside the band %.2f to %.2f that both outlines keep"
                           % (name, pin["y"], kept_bottom, kept_top))
         else:
-            strip = [v[3] for v in found.values() if (edge == "north") == (v[0] == RING)]
+            strip = [v[3] for v in found.values() if (edge == "north") == (v[0] in RINGS)]
             checks.expect(not any(b[0] <= pin["x"] <= b[2] for b in strip),
                           "port %s lies in front of a macro on the %s edge" % (name, edge))
     print("check: %d signal pins checked, west and east held to y %.2f to %.2f" % (placed, kept_bottom, kept_top))
@@ -289,7 +295,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "lp_eco", "lp_shrink_eco", "fast", "fast_shrink"])
+    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "lp_eco", "lp_shrink_eco", "fast", "fast_shrink", "compact"])
     parser.add_argument("--drop-in", help="routed DEF of the layout that this one replaces")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the flow placed")
     parser.add_argument("--chains", required=True, help="the stitching step's chain report")

@@ -6,6 +6,10 @@ the second revision is raised by the strip before it is compared. North, west an
 east pins must keep their position, layer and shape exactly. South pins must keep
 their x position, layer and shape, and lie on the new south edge. Every kept pin
 must lie on a routing track of its layer in both revisions.
+
+With --order the outlines differ, as for a derivative with an outline of its
+own: each pin must keep its edge, layer and shape, each edge must keep its
+order, and every pin must lie on a track of its layer.
 """
 
 import argparse
@@ -51,6 +55,7 @@ def main():
     parser.add_argument("second", help="DEF of the second revision")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--same-outline", action="store_true", help="both layouts have the same outline")
+    parser.add_argument("--order", action="store_true", help="compare edges, layers and order only")
     args = parser.parse_args()
 
     settings = floorplan_data.read_settings(args.config, "base")
@@ -62,9 +67,11 @@ def main():
           (first.die[2], first.die[3], second.die[2], second.die[3], strip))
 
     # Check the outlines
-    if abs(first.die[2] - second.die[2]) > TOLERANCE:
+    if args.order:
+        pass
+    elif abs(first.die[2] - second.die[2]) > TOLERANCE:
         failures.append("die widths differ: %.3f and %.3f um" % (first.die[2], second.die[2]))
-    if abs(first.die[3] - second.die[3] - strip) > TOLERANCE:
+    if not args.order and abs(first.die[3] - second.die[3] - strip) > TOLERANCE:
         failures.append("die heights differ by %.3f um, not the strip of %.3f um" %
                         (first.die[3] - second.die[3], strip))
     lift = first.die[3] - second.die[3]
@@ -98,7 +105,9 @@ def main():
         if max(abs(p - q) for p, q in zip(size_a, size_b)) > TOLERANCE:
             failures.append("port %s changes size from %.3f x %.3f to %.3f x %.3f um" % ((name,) + size_a + size_b))
         chip_y = b["y"] if edge == "south" else b["y"] + lift
-        if abs(a["x"] - b["x"]) > TOLERANCE or abs(a["y"] - chip_y) > TOLERANCE:
+        if args.order:
+            pass
+        elif abs(a["x"] - b["x"]) > TOLERANCE or abs(a["y"] - chip_y) > TOLERANCE:
             failures.append("port %s moves from (%.3f, %.3f) to (%.3f, %.3f) um in the chip's frame" %
                             (name, a["x"], a["y"], b["x"], chip_y))
         for revision, pin in (("first", a), ("second", b)):
@@ -106,12 +115,15 @@ def main():
                 failures.append("port %s of the %s revision is off the %s tracks at (%.3f, %.3f) um" %
                                 (name, revision, pin["layer"], pin["x"], pin["y"]))
 
-    # Check the south pins' order along the edge
-    south = [n for n in pins_first if pins_first[n] and edge_of(pins_first[n], first.die) == "south"]
-    order_first = sorted(south, key=lambda n: pins_first[n]["x"])
-    order_second = sorted(south, key=lambda n: pins_second[n]["x"] if pins_second.get(n) else 0.0)
-    if order_first != order_second:
-        failures.append("the south pins change their order")
+    # Check the pins' order along the south edge, or along every edge with --order
+    for edge in ("north", "south", "west", "east") if args.order else ("south",):
+        along = "x" if edge in ("north", "south") else "y"
+        kept = [n for n in pins_first if pins_first[n] and edge_of(pins_first[n], first.die) == edge]
+        order_first = sorted(kept, key=lambda n: pins_first[n][along])
+        order_second = sorted(kept, key=lambda n: pins_second[n][along] if pins_second.get(n) else 0.0)
+        if order_first != order_second:
+            moved = next(a for a, b in zip(order_first, order_second) if a != b)
+            failures.append("the %s pins change their order, first at %s" % (edge, moved))
 
     print("pins: %s" % ", ".join("%d %s" % (counts[e], e) for e in sorted(counts)))
     for failure in failures:
@@ -119,7 +131,11 @@ def main():
     if failures:
         print("pins: %d differences" % len(failures))
         return 1
-    print("pins: PASS, %d signal pins identical in the chip's frame and on their tracks" % sum(counts.values()))
+    if args.order:
+        print("pins: PASS, %d signal pins on the same edges and layers, in the same order and on their tracks"
+              % sum(counts.values()))
+    else:
+        print("pins: PASS, %d signal pins identical in the chip's frame and on their tracks" % sum(counts.values()))
     return 0
 
 

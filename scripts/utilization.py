@@ -112,7 +112,7 @@ def main():
     parser.add_argument("--shrunk", type=float, default=55.0, help="utilization of the shrunk outline, 0 for none")
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "fast", "fast_shrink"])
+    parser.add_argument("--variant", default="base", choices=["base", "shrink", "lp", "lp_shrink", "fast", "fast_shrink", "compact"])
     parser.add_argument("--bin-um", type=float, default=200.0, help="bin width of the band density, 0 for none")
     parser.add_argument("defs", nargs="*", help="placed or routed DEF files")
     args = parser.parse_args()
