@@ -191,3 +191,40 @@ apb-rate-fails: $(HELD_SOURCES)/patched
 	  grep -v '^ *$$' $(APB_RATE_SLOW_LOG) | tail -n 1 | grep -q '^BENCH FAIL APB .* took [0-9]* access cycles, above the bound of 16$$' && \
 	  ! grep '^ERROR' $(APB_RATE_SLOW_LOG) | grep -v 'access cycles, above the bound of 16$$'
 	@echo "apb-rate-fails: the core clock at $(APB_RATE_SLOW_PERIOD) ns was rejected for the access time bound"
+
+# Unit bench of the compact derivative's ring, on its own sources or with one ring source swapped
+RING_BENCH_BUILD = $(BUILD)/unit/ring
+RING_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moresca_trk_compact.json"))["files"]))')
+RING_BENCH_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                    $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                    $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                    tb/cells/sg13g2_slgcp_1.v
+RING_FAULT_PATCH = tests/cases/ring_faults/write_order.patch
+
+# One run of the bench: RING LOG
+ring_bench_run = mkdir -p $(dir $(2)) && \
+    timeout 300 poppy sim -DFUNCTIONAL $(RING_BENCH_MODELS) $(filter-out rtl/compact/trk_ring.v,$(RING_BENCH_RTL)) $(1) \
+        tests/unit/ring/trk_ring_tb.sv --top trk_ring_tb --seed 1 > $(2) 2>&1
+
+.PHONY: ring-bench ring-bench-fails
+ring-bench: $(HELD_SOURCES)/patched
+	@echo "ring bench of the compact derivative"
+	@start=$$(date +%s%N); $(call ring_bench_run,rtl/compact/trk_ring.v,$(RING_BENCH_BUILD)/ring_bench.log); \
+	  status=$$?; grep -v 'has no time unit' $(RING_BENCH_BUILD)/ring_bench.log; \
+	  echo "ring-bench: $$((($$(date +%s%N) - start) / 1000000)) ms, exit $$status"; \
+	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(RING_BENCH_BUILD)/ring_bench.log | tail -n 1)" = "RING BENCH PASS"
+
+# The bench must reject a ring that writes a new beat ahead of the waiting ones
+ring-bench-fails: $(HELD_SOURCES)/patched
+	@rm -rf $(RING_BENCH_BUILD)/fault
+	@mkdir -p $(RING_BENCH_BUILD)/fault
+	cp rtl/compact/trk_ring.v $(RING_BENCH_BUILD)/fault/trk_ring.v
+	patch -s $(RING_BENCH_BUILD)/fault/trk_ring.v < $(RING_FAULT_PATCH)
+	@start=$$(date +%s%N); $(call ring_bench_run,$(RING_BENCH_BUILD)/fault/trk_ring.v,$(RING_BENCH_BUILD)/fault/ring_bench.log); \
+	  status=$$?; grep -e '^ERROR \[' -e '^ring bench: ' -e 'RING BENCH' $(RING_BENCH_BUILD)/fault/ring_bench.log; \
+	  echo "ring-bench-fails: $$((($$(date +%s%N) - start) / 1000000)) ms, exit $$status"; \
+	  test $$status -ne 0 && \
+	  grep -v '^ *$$' $(RING_BENCH_BUILD)/fault/ring_bench.log | tail -n 1 | \
+	      grep -q "^RING BENCH FAIL word [0-9]* reads [0-9a-f]* at the ring's output, expected [0-9a-f]*$$"
+	@echo "ring-bench-fails: the ring that writes a new beat ahead of the waiting ones was rejected"
