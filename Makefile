@@ -61,7 +61,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
-    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs ring-gates ring-gates-fails release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
+    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs ring-gates ring-gates-fails signoff-4.0 compact-signoff-variant compact-pin-order compact-pin-order-fails release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
     clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail metal-picture
 
 all: place
@@ -358,8 +358,8 @@ HANDOFF = $(BUILD)/handoff
 REVISION = $(DESIGN)$(if $(filter lp%,$(VARIANT)),_lp)$(if $(filter fast%,$(VARIANT)),_fast)$(if $(filter compact,$(VARIANT)),_compact)$(if \
     $(findstring shrink,$(VARIANT)),_shrink)$(if $(filter %_eco,$(VARIANT)),_eco)
 REVISION_LETTER = $(if $(findstring shrink,$(VARIANT)),B,A)
-VIEW_RELEASE = $(if $(filter fast%,$(VARIANT)),3.0,$(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0))))
-VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter lp%,$(VARIANT)),low-power )$(if $(filter fast%,$(VARIANT)),speed grade )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE)))
+VIEW_RELEASE = $(if $(filter compact,$(VARIANT)),4.0,$(if $(filter fast%,$(VARIANT)),3.0,$(if $(filter lp%_eco,$(VARIANT)),2.1,$(if $(filter lp%,$(VARIANT)),2.0,$(if $(filter %_eco,$(VARIANT)),1.1,1.0)))))
+VIEW_LABEL = $(if $(filter moresca_trk3,$(DESIGN)),three-lane derivative$(comma) release 1.2,$(if $(filter compact,$(VARIANT)),compact derivative$(comma) release 4.0,$(if $(filter lp%,$(VARIANT)),low-power )$(if $(filter fast%,$(VARIANT)),speed grade )revision $(REVISION_LETTER)$(if $(filter-out 1.0,$(VIEW_RELEASE)),$(comma) release $(VIEW_RELEASE))))
 VIEWS = $(HANDOFF)/$(REVISION)
 SIGNOFF_OUT = $(BUILD)/signoff/$(REVISION)
 VIEW_MODES = func shift
@@ -398,7 +398,10 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views VARIANT=fast_shrink
 	$(MAKE) --no-print-directory fast-pin-identity > $(HANDOFF)/pin_identity_fast.txt; \
 	    status=$$?; cat $(HANDOFF)/pin_identity_fast.txt; exit $$status
-	@echo "handoff: views of both revisions of releases 1.0, 1.1, 2.0, 2.1 and 3.0, and of the three-lane derivative, written to $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views VARIANT=compact
+	$(MAKE) --no-print-directory compact-pin-order > $(HANDOFF)/pin_order_compact.txt; \
+	    status=$$?; cat $(HANDOFF)/pin_order_compact.txt; exit $$status
+	@echo "handoff: views of both revisions of releases 1.0, 1.1, 2.0, 2.1 and 3.0, of the three-lane derivative and of the compact derivative, written to $(HANDOFF)"
 
 handoff-views: $(VIEW_FILES)
 	cat $(VIEWS)/slack_check.txt
@@ -483,9 +486,9 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def
 
 # Equivalence of the placed netlist with the RTL, run in the real folder behind build/
-# The low-power netlist's hints also say how its clock gates map to enables.
-EQUIV_DIR = $(BUILD)/equiv/$(DESIGN)$(if $(filter lp%,$(VARIANT)),_$(VARIANT))
-EQUIV_HINTS = $(if $(filter lp%,$(VARIANT)),--stages $(SYNTH_DIR)/hints --clock-gates,--stages $(SYNTH_DIR)/stages)
+# The netlists with inferred gates have hints that also say how the gates map to enables.
+EQUIV_DIR = $(BUILD)/equiv/$(DESIGN)$(if $(filter lp% compact,$(VARIANT)),_$(VARIANT))
+EQUIV_HINTS = $(if $(filter lp% compact,$(VARIANT)),--stages $(SYNTH_DIR)/hints --clock-gates,--stages $(SYNTH_DIR)/stages)
 equiv:
 	@mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REFERENCE) $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
@@ -499,10 +502,12 @@ bench:
 
 # Sign-off of every release. Release 1.1 starts from release 1.0's routed
 # databases, so those two run in turn. The three-lane derivative and the
-# layouts of releases 2.0 and 3.0 run beside them with their logs in $(BUILD)/logs.
-# Releases 2.0 and 2.1 read release 1.1's layouts, so they follow release
-# 1.1, side by side, each with its two revisions side by side. Release 3.0
-# reads release 2.1's layouts and follows release 2.0 in the same way.
+# layouts of releases 2.0, 3.0 and 4.0 run beside them with their logs in
+# $(BUILD)/logs. Releases 2.0 and 2.1 read release 1.1's layouts, so they
+# follow release 1.1, side by side, each with its two revisions side by side.
+# Release 3.0 reads release 2.1's layouts and follows release 2.0 in the same
+# way. Release 4.0 runs beside them, and its pin order is compared with
+# release 2.1's once that is laid out.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(REVISION).toml
@@ -513,19 +518,24 @@ signoff:
 	$(MAKE) --no-print-directory synth VARIANT=lp
 	$(MAKE) --no-print-directory synth VARIANT=lp_eco
 	$(MAKE) --no-print-directory synth VARIANT=fast
+	$(MAKE) --no-print-directory synth VARIANT=compact
 	@start=$$SECONDS; mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/*.failed; \
 	$(MAKE) --no-print-directory signoff-1.2 SIGNOFF_CORES=4 > $(BUILD)/logs/signoff-1.2.log 2>&1 & derivative=$$!; \
 	{ { $(MAKE) --no-print-directory final VARIANT=lp && $(MAKE) --no-print-directory final VARIANT=lp_shrink; } \
 	      > $(BUILD)/logs/layout-2.0.log 2>&1 || touch $(BUILD)/logs/layout-2.0.failed; \
 	  { $(MAKE) --no-print-directory final VARIANT=fast && $(MAKE) --no-print-directory final VARIANT=fast_shrink; } \
-	      > $(BUILD)/logs/layout-3.0.log 2>&1 || touch $(BUILD)/logs/layout-3.0.failed; } & layouts=$$!; \
+	      > $(BUILD)/logs/layout-3.0.log 2>&1 || touch $(BUILD)/logs/layout-3.0.failed; \
+	  $(MAKE) --no-print-directory final VARIANT=compact > $(BUILD)/logs/layout-4.0.log 2>&1 \
+	      || touch $(BUILD)/logs/layout-4.0.failed; } & layouts=$$!; \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_CORES=6 || failed="$$failed 1.0"; \
 	$(MAKE) --no-print-directory signoff-1.1 SIGNOFF_CORES=6 || failed="$$failed 1.1"; \
 	wait $$layouts; \
-	for release in 2.0 3.0; do \
+	for release in 2.0 3.0 4.0; do \
 	    if [ -f $(BUILD)/logs/layout-$$release.failed ]; then failed="$$failed $$release"; tail -20 $(BUILD)/logs/layout-$$release.log; fi; \
 	done; \
+	$(MAKE) --no-print-directory compact-signoff-variant VARIANT=compact SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-4.0.log 2>&1 \
+	    || touch $(BUILD)/logs/signoff-4.0.failed & compact=$$!; \
 	{ $(MAKE) --no-print-directory signoff-2.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-2.0.log 2>&1 \
 	      || touch $(BUILD)/logs/signoff-2.0.failed; \
 	  $(MAKE) --no-print-directory signoff-3.0 SIGNOFF_CORES=3 > $(BUILD)/logs/signoff-3.0.log 2>&1 \
@@ -536,9 +546,14 @@ signoff:
 	    cat $(BUILD)/logs/signoff-$$release.log; \
 	    if [ -f $(BUILD)/logs/signoff-$$release.failed ]; then failed="$$failed $$release"; fi; \
 	done; \
+	wait $$compact; \
+	cat $(BUILD)/logs/signoff-4.0.log; \
+	if [ -f $(BUILD)/logs/signoff-4.0.failed ]; then failed="$$failed 4.0"; fi; \
+	echo "own check: compact-pin-order"; \
+	$(MAKE) --no-print-directory compact-pin-order || failed="$$failed compact-pin-order"; \
 	wait $$derivative || failed="$$failed 1.2"; \
 	cat $(BUILD)/logs/signoff-1.2.log; \
-	echo "signoff: releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0 took $$(( (SECONDS - start) / 60 )) min"; \
+	echo "signoff: releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0 took $$(( (SECONDS - start) / 60 )) min"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed releases:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off runs and own checks of every release finished"
 
@@ -785,6 +800,34 @@ clocks-window-fails:
 	grep -q "^clocks: FAIL SRAM .* outside 0.30 to 0.80 ns" $(BUILD)/reports/clocks_window_lp.log
 	grep -q "^clocks: FAIL SRAM .* capture register .* more than 60 um" $(BUILD)/reports/clocks_window_lp.log
 	@echo "clocks-window-fails: release 2.0's SRAM leads and capture places were rejected by the speed grade's window"
+
+# Release 4.0: the compact derivative in an outline of its own, then its pin
+# order and layers against release 2.1's revision A
+COMPACT_CHECKS = check-floorplan utilization clocks scan-shift fourstate bench-netlist ring-gates
+signoff-4.0:
+	@failed=""; \
+	$(MAKE) --no-print-directory compact-signoff-variant VARIANT=compact || failed="$$failed compact"; \
+	echo "own check: compact-pin-order"; \
+	$(MAKE) --no-print-directory compact-pin-order || failed="$$failed compact-pin-order"; \
+	if [ -n "$$failed" ]; then echo "signoff-4.0: failed:$$failed"; exit 1; fi
+
+compact-signoff-variant: final
+	$(call signoff_and_checks,$(COMPACT_CHECKS),NETLIST=$(RESULTS)/6_final.v)
+
+# Each edge keeps release 2.1's pin order and layers, and every pin lies on a track
+COMPACT_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/compact/6_final.def
+compact-pin-order:
+	python3 scripts/pin_identity.py --order $(LP_ECO_DEF) $(COMPACT_DEF)
+
+# The order check must reject two east pins swapped in the placed layout
+COMPACT_PLACED_DEF = $(FLOW_WORK)/results/ihp-sg13g2/moresca_trk/compact/3_3_place_gp.def
+compact-pin-order-fails:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/swap_pins.py $(COMPACT_PLACED_DEF) pclk rst_n > $(BUILD)/reports/pin_swapped.def
+	python3 scripts/pin_identity.py --order $(COMPACT_PLACED_DEF) $(BUILD)/reports/pin_swapped.def \
+	    > $(BUILD)/reports/pin_swapped.log; test $$? -eq 1
+	grep -q "FAIL the east pins change their order" $(BUILD)/reports/pin_swapped.log
+	@echo "compact-pin-order-fails: the swapped pair was rejected"
 
 # Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
 release-defs:

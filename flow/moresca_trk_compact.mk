@@ -26,6 +26,14 @@ export PLACE_DENSITY = 0.62
 # moved in front of it once the tree is built, as in release 3.0
 export CAPTURE_DISTANCE_UM = 50
 
+# SRAM clock lead
+# A run of moved capture registers on a buffer of its own arrives about
+# 0.3 ns after the record queue's other registers, and eight delay buffers
+# then took the SRAM's clock 55 ps behind the earliest of them once routed.
+# No delay buffer is added that would take the earliest register's lead
+# under 0.1 ns in the tree stage's estimate.
+export SRAM_LEAD_FLOOR = 0.10
+
 # Routing
 # The band between the strips is about as low as release 2.0's revision B,
 # whose SRAM input nets needed the buffers and margin of this hook.

@@ -81,6 +81,16 @@ if {[llength $inferred]} {
         $corner [llength $inferred] [llength $gated] $low $high $mean]
 }
 
+# Stop on a block macro that no library read here describes as a memory
+set memories [llength [get_cells -filter "is_memory == 1" *]]
+set blocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr blocks }
+}
+if {$memories != $blocks} {
+    lappend failures "$blocks macros in the layout, $memories of them memories in the libraries read"
+}
+
 # Check each SRAM's clock against the registers that feed it and read it
 foreach macro [get_cells -filter "is_memory == 1" *] {
     set name [get_full_name $macro]

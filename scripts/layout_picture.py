@@ -14,7 +14,7 @@ sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.join(platform, "sg13g2_tech.lef"),
                                    os.path.join(platform, "sg13g2_stdcell.lef")] + \
-    [os.path.join(sram, "RM_IHPSG13_1P_%s_c2_bm_bist.lef" % size) for size in ("512x32", "512x16", "256x64")]
+    [os.path.join(sram, "RM_IHPSG13_1P_%s_c2_bm_bist.lef" % size) for size in ("512x32", "512x64", "512x16", "256x64")]
 options.lefdef_config.produce_cell_outlines = True
 
 # Draw the whole block

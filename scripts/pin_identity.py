@@ -59,7 +59,7 @@ def main():
     args = parser.parse_args()
 
     settings = floorplan_data.read_settings(args.config, "base")
-    strip = 0.0 if args.same_outline else settings["SHRINK_UM"]
+    strip = 0.0 if args.same_outline or args.order else settings["SHRINK_UM"]
     first = floorplan_data.Def(args.first)
     second = floorplan_data.Def(args.second)
     failures = []
