@@ -84,6 +84,8 @@ ifneq ($(filter lp lp_shrink lp_eco lp_shrink_eco fast fast_shrink,$(VARIANT)),)
 SYNTH_GATING = SYNTH_UNGATED=$(LP_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
 $(SYNTH_NETLIST): $(LP_UNGATED) $(LP_SYNTH_SDC)
 endif
+COMPACT_UNGATED_DIR = $(BUILD)/compact/ungated
+COMPACT_UNGATED = $(BUILD)/compact/ungated_registers.txt
 ifeq ($(VARIANT),compact)
 SYNTH_GATING = SYNTH_UNGATED=$(COMPACT_UNGATED) SYNTH_GATING_SDC=$(LP_SYNTH_SDC) SYNTH_GATE_MIN_BITS=4 SYNTH_GATE_MAX_BITS=8
 $(SYNTH_NETLIST): $(COMPACT_UNGATED) $(LP_SYNTH_SDC)
@@ -97,8 +99,6 @@ $(LP_UNGATED): $(BUILD)/eco/synth/moresca_trk.v flow/ungated_registers.tcl flow/
 # Release 4.0 keeps release 2.0's gating scope, with its ungated list drawn
 # from an ungated synthesis of its own RTL, whose ring registers release 1.1's
 # netlist cannot name
-COMPACT_UNGATED_DIR = $(BUILD)/compact/ungated
-COMPACT_UNGATED = $(BUILD)/compact/ungated_registers.txt
 $(COMPACT_UNGATED_DIR)/moresca_trk.v: $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(COMPACT_UNGATED_DIR)
 	$(SYNTHESIZE) $(COMPACT_UNGATED_DIR) $(THREADS) $(FUNC_SDC) $(RTL_FILES) > $(COMPACT_UNGATED_DIR)/synth.log 2>&1 \
