@@ -82,9 +82,13 @@ foreach inst [$block getInsts] {
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set lanes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] RM_IHPSG13_1P_512x16_c2_bm_bist]]
-puts "check: $macro_count macros for $lanes lanes"
-if {$macro_count != 3 * $lanes + 2} { lappend failures "expected [expr {3 * $lanes + 2}] macros, found $macro_count" }
+set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+set lanes [llength [lsearch -all $masters RM_IHPSG13_1P_512x16_c2_bm_bist]]
+set rings [expr {[llength [lsearch -all $masters RM_IHPSG13_1P_512x32_c2_bm_bist]] \
+                 + [llength [lsearch -all $masters RM_IHPSG13_1P_512x64_c2_bm_bist]]}]
+puts "check: $macro_count macros for $lanes lanes, $rings of them ring SRAMs"
+if {$rings != 2 * $lanes && $rings != $lanes} { lappend failures "$rings ring SRAMs do not fit $lanes lanes" }
+if {$macro_count != $rings + $lanes + 2} { lappend failures "expected [expr {$rings + $lanes + 2}] macros, found $macro_count" }
 
 # Check that every supply pin is on VDD or VSS
 # The grid itself is checked on the floorplan, since cells are not on their rows
