@@ -7,7 +7,8 @@ import re
 import shutil
 import sys
 
-SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+SRAMS = os.environ.get("SRAMS", "RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist "
+                       "RM_IHPSG13_1P_256x64_c2_bm_bist").split()
 
 
 def without_scan_outputs(text, top):
