@@ -9,6 +9,7 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] eco_reroute.tcl]
 set block [ord::get_db_block]
 
 # Measure with the layout's own extraction at the slow corner, without derates
@@ -66,51 +67,6 @@ if {![llength $changed]} {
     exit 0
 }
 
-# Legalize the upsized buffers with every other cell locked
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Route the nets of the upsized buffers again
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-}
-puts "insertion: [llength $changed] buffers upsized, $rerouted nets to route"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_insertion_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-
-# Fill the rows again and write the fill stage
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {![design_is_routed]} {
-    error "insertion: the design has unrouted nets"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "insertion: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+# Legalize the upsized buffers, route their nets again and fill
+eco_open
+eco_close $changed insertion

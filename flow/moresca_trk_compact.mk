@@ -39,6 +39,13 @@ export SRAM_LEAD_FLOOR = 0.10
 # whose SRAM input nets needed the buffers and margin of this hook.
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/sram_input_buffers.tcl
 
+# Slew and load ECO after routing
+# Sign-off reads 12% more wire capacitance than the layout's own extraction,
+# so the ECO buffers the nets within 15% of the library's default limits.
+export ELECTRICAL_MARGIN_PCT = 15
+export ELECTRICAL_MAX_SLEW_NS = 2.5074
+export ELECTRICAL_MAX_CAP_PF = 0.3
+
 # Spare cells, one group a grid point over the logic band
 export POST_GLOBAL_PLACE_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/spare_cells.tcl
 export SPARE_COLUMNS = 16
