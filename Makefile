@@ -840,7 +840,7 @@ compact-pin-order-fails:
 	grep -q "FAIL the east pins change their order" $(BUILD)/reports/pin_swapped.log
 	@echo "compact-pin-order-fails: the swapped pair was rejected"
 
-# Check rebuilt layouts of releases 1.0 and 1.1 against their release runs
+# Check rebuilt layouts of every release against their release and recorded runs
 release-defs:
 	md5sum -c runs/release_defs.md5
 

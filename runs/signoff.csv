@@ -38,6 +38,25 @@ moresca_trk3,setup_slack_ns,0.817737
 moresca_trk3,synth_cells,61229
 moresca_trk3,timed_endpoints,73513
 moresca_trk3,wire_length_um,4.11472e+06
+moresca_trk_compact,bench_chip_rate_multiple,26.14
+moresca_trk_compact,bench_lanes,2
+moresca_trk_compact,bench_subblock_cycles,156.68
+moresca_trk_compact,bench_turnaround_cycles,31
+moresca_trk_compact,cell_area_um2,793103
+moresca_trk_compact,core_area_um2,2.1653e+06
+moresca_trk_compact,core_aspect_ratio,3.98535
+moresca_trk_compact,die_area_um2,2.21694e+06
+moresca_trk_compact,excepted_endpoints,15190
+moresca_trk_compact,exceptions,15
+moresca_trk_compact,hold_slack_ns,0.083614
+moresca_trk_compact,lane_chip_rate_multiple,13.07
+moresca_trk_compact,max_delays_ns,8
+moresca_trk_compact,period_ns,8.138
+moresca_trk_compact,power_mw,41.5781
+moresca_trk_compact,setup_slack_ns,1.02273
+moresca_trk_compact,synth_cells,36469
+moresca_trk_compact,timed_endpoints,49571
+moresca_trk_compact,wire_length_um,2.46616e+06
 moresca_trk_eco,bench_chip_rate_multiple,26.14
 moresca_trk_eco,bench_lanes,2
 moresca_trk_eco,bench_subblock_cycles,156.68
