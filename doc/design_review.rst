@@ -17,6 +17,10 @@ the low-power run record. Rows F1 to F5 are the faults found in the plan of
 the speed grade (release 3.0), by reading it against the requirements, the
 released design's run records, constraints, clock scripts, ring wrapper
 and testbench, and the SRAM macros' timing at the slow and fast corners.
+Rows G1 to G3 are the faults found in the plan of the compact derivative
+(release 4.0), by reading it against the released ring, lane control,
+lane, derotator and window queue, the kit's SRAM model, and the wide and
+narrow macros' sizes and slow-corner timing.
 
 Testbench runs are named by their test name. Flow runs record their
 figures in ``runs/``. Rows 1 to 16 were found and fixed on paper, and
@@ -24,8 +28,9 @@ none of their covering runs had been made when they were written. The
 covering runs of rows 17 to 20 are those of release 1.2 (run record
 Three-lane derivative), those of rows P1 to P4 are release 2.0's (run
 record Low-power revision), those of rows M1 to M4 are release 2.1's
-(run record Metal-only change), and those of rows F1 to F5 are release
-3.0's (run record Speed grade).
+(run record Metal-only change), those of rows F1 to F5 are release
+3.0's (run record Speed grade), and those of rows G1 to G3 are release
+4.0's (run record Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +419,40 @@ The review also checked these parts of the plan and found them sound:
      - ``cells = 42000`` in every limits file.
      - The size item of every configuration's sign-off run, releases 1.0
        to 2.1 included.
+   * - G1
+     - Release 2.0's gating scope gates every bank of 4 to 8 bits that
+       share a load enable, except registers listed from release 1.1's
+       netlist. The wide ring's write queue loads by entry, so its 256 bits
+       a lane would form about 32 gated banks, and they drive ``A_DIN``,
+       ``A_ADDR`` and ``A_MEN``. A gate there moves them against the SRAM
+       clock's 0 to 0.5 ns lead.
+     - medium
+     - The ungated list is drawn again from an ungated synthesis of this
+       level's RTL: the ring's write queue, write address and read data
+       registers, and every register within four cells of an SRAM pin,
+       stay ungated.
+     - ``make ring-gates VARIANT=compact`` (no inferred gate clocks a
+       register within four cells of a ring SRAM; ``make ring-gates-fails``
+       shows it listing the write queue when nothing is kept ungated);
+       ``make clocks`` with the 0 to 0.5 ns lead at both corners.
+   * - G2
+     - The draft expected the ring's read energy to fall because it reads
+       half as often. At the slow corner one 512x64 read costs 55.88
+       against 58.34 for two 512x32 reads, writes 66.28 against 70.09,
+       and leakage is equal. The SRAMs took 3.0 mW in release 2.0, so the
+       saving is about 0.1 mW.
+     - low
+     - The plan states about 0.1 mW and takes no credit for it.
+     - The sign-off power report by group, SRAMs beside release 2.1's
+       revision A.
+   * - G3
+     - The specification counts the turnaround from the read of the last
+       sample. The word holding it is read up to three cycles before that
+       sample's slot, so T is 28 + q while the period stays 157, and
+       129 + T reads 160 for q = 3.
+     - low
+     - The lane status counts T = 28 + q, and the interface
+       specification gives this level's period as 157 cycles.
+     - The unit testbench of the ring (``make ring-bench``), q = 0 to 3
+       with the status's turnaround and last period; the locked bench's
+       turnaround and period checks.

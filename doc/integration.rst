@@ -976,3 +976,192 @@ runs. All 288 usable spare cells are free.
    * - ``spare_r1_c15``
      - 3266.88, 514.08
      - 3266.40, 434.70
+
+Compact derivative (release 4.0)
+--------------------------------
+
+Release 4.0 is a block of its own for a smaller gateway chip. It has
+release 2.1's function (``ID`` reads 0x4D54_0202), cell name, ports,
+clocks, modes, port budgets and scan protocol at 122.88 MHz, with each
+lane's ring in one 512x64 SRAM, in an outline 22.8% smaller in area than
+release 2.1's revision A. It is not a drop-in for the earlier releases: the
+die and the pin places are new, so take every view from the release 4.0
+set in ``build/handoff/moresca_trk_compact/``, with file names that begin
+with ``moresca_trk``. The sign-off configuration is
+``signoff/moresca_trk_compact.toml``.
+
+The die is 2,947.20 x 752.22 µm (2,216,943 µm²) with the core at
+(4.80, 7.56) µm, 2,937.60 x 737.10 µm. The pins keep release 2.1's edges,
+layers, sizes and pitches and the order along each edge, every pin on its
+track (``make compact-pin-order`` against release 2.1's revision A,
+``build/handoff/pin_order_compact.txt``). The table gives the range of
+pin centres along each edge, from the block's south-west corner. The
+estimate pins lie east of the record queue, not west of it as in the
+earlier releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Range (µm)
+   * - North
+     - samples, as under Pins
+     - 70
+     - Metal4
+     - x 1,407.36 to 1,539.84
+   * - South
+     - estimates
+     - 67
+     - Metal4
+     - x 1,914.72 to 2,041.44
+   * - West
+     - symbols and descriptors
+     - 76
+     - Metal3
+     - y 312.90 to 438.90
+   * - East
+     - ``scan_out[15:0]``, ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - 34
+     - Metal3
+     - y 422.94 to 478.38
+   * - East
+     - ``presetn``, ``pclk``, ``clk``, ``rst_n``
+     - 4
+     - Metal3
+     - y 416.64 to 421.26
+   * - East
+     - APB
+     - 85
+     - Metal3
+     - y 273.42 to 414.54
+
+The block's own insertion, measured at the port registers with the flow's
+extraction (``make clocks``), is the one to balance the chip's tree
+against:
+
+.. list-table:: Mean clock arrival at the port registers (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - 1.764 (1.709 to 1.793)
+     - 0.793 (0.765 to 0.810)
+   * - ``pclk``
+     - 0.383 (0.379 to 0.385)
+     - 0.164 (0.162 to 0.165)
+
+Each SRAM's clock leads its registers by 0.04 to 0.42 ns at the slow
+corner and 0.03 to 0.18 ns at the fast corner, and the read-capture
+registers lie within 59 µm of their data pins. The lead is inside the
+block, so the chip sees nothing of it beyond the timing views.
+
+Its power at the sustained workload and its timing figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative
+   * - Power, sustained workload (release 2.1, A)
+     - 41.58 mW (42.22 mW)
+   * - Setup slack, slow corner, functional
+     - +1.023 ns
+   * - Hold slack, fast corner, functional
+     - +0.084 ns
+   * - ``clk`` and ``pclk`` pin capacitance, slow view
+     - 26.8 fF and 64.6 fF
+   * - Area in the timing views (the die)
+     - 2,216,942.78 µm²
+
+The slacks are those of the recorded sign-off run (run record Compact
+derivative), and the hand-off's slack check put the stand-alone
+constraints within 5 ps of them in all 12 mode, corner and check
+combinations. The power leaves 8.42 mW of the block's 50.0 mW budget.
+The supply straps are release 2.0's TopMetal1 straps at a pitch of
+75.6 µm, fed as under Power. The static drop is 0.10% with feed points
+100 µm apart along each strap.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds the 32 spare groups of release 2.0, with the same names,
+cells and ties (352 cells, 0.8% of the layout's cells), placed over this
+outline's band. The table gives the lower-left corner of each group's
+cells in the routed layout. It was written by ``scripts/spare_cells.py``
+from the routed DEF of release 4.0's recorded run. All 288 usable spare
+cells are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lower-left corner, x and y (µm)
+   * - ``spare_r0_c00``
+     - 102.72, 302.40
+   * - ``spare_r0_c01``
+     - 288.96, 302.40
+   * - ``spare_r0_c02``
+     - 467.52, 302.40
+   * - ``spare_r0_c03``
+     - 647.04, 302.40
+   * - ``spare_r0_c04``
+     - 835.20, 302.40
+   * - ``spare_r0_c05``
+     - 1016.16, 298.62
+   * - ``spare_r0_c06``
+     - 1204.80, 302.40
+   * - ``spare_r0_c07``
+     - 1382.88, 306.18
+   * - ``spare_r0_c08``
+     - 1567.68, 302.40
+   * - ``spare_r0_c09``
+     - 1758.24, 302.40
+   * - ``spare_r0_c10``
+     - 1935.36, 302.40
+   * - ``spare_r0_c11``
+     - 2120.16, 302.40
+   * - ``spare_r0_c12``
+     - 2299.68, 306.18
+   * - ``spare_r0_c13``
+     - 2485.92, 302.40
+   * - ``spare_r0_c14``
+     - 2667.36, 306.18
+   * - ``spare_r0_c15``
+     - 2853.60, 306.18
+   * - ``spare_r1_c00``
+     - 97.92, 442.26
+   * - ``spare_r1_c01``
+     - 283.68, 442.26
+   * - ``spare_r1_c02``
+     - 460.32, 442.26
+   * - ``spare_r1_c03``
+     - 646.08, 446.04
+   * - ``spare_r1_c04``
+     - 834.72, 442.26
+   * - ``spare_r1_c05``
+     - 1017.60, 442.26
+   * - ``spare_r1_c06``
+     - 1201.92, 446.04
+   * - ``spare_r1_c07``
+     - 1381.92, 442.26
+   * - ``spare_r1_c08``
+     - 1568.64, 446.04
+   * - ``spare_r1_c09``
+     - 1754.40, 442.26
+   * - ``spare_r1_c10``
+     - 1931.04, 442.26
+   * - ``spare_r1_c11``
+     - 2116.32, 442.26
+   * - ``spare_r1_c12``
+     - 2304.96, 442.26
+   * - ``spare_r1_c13``
+     - 2486.88, 442.26
+   * - ``spare_r1_c14``
+     - 2673.12, 442.26
+   * - ``spare_r1_c15``
+     - 2848.80, 438.48

@@ -890,3 +890,43 @@ D holds for any lane count. Three lanes must deliver D of 38.0 or more
 when every lane carries long packets back to back. Lanes that never wait
 give at most L x 2,048 / (129 + T), so D falls short of that bound by
 the packet starts and the waits at the shared ports and queues.
+
+Compact derivative (release 4.0)
+--------------------------------
+
+The compact derivative (level ``moresca_trk_compact``) is release 2.1's
+block with each lane's ring in one 512x64 SRAM instead of two 512x32
+SRAMs. Its ports, register map, ``ID`` (0x4D54_0202), the held flag and
+every rule above are release 2.1's, with the differences below.
+
+Word m of a lane's ring SRAM holds samples 4m to 4m+3, so a sample beat
+is one word. A lane that streams reads its ring once in four cycles, at
+the slot of the first sample that it needs from a word, and keeps the
+word until its four samples are used. A sub-block may start at any of
+the four places in a word. The word that holds a sub-block's last sample
+is therefore read q cycles before that sample's slot, q (0 to 3) being
+the sample's place in its word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Compact derivative
+   * - Turnaround T (longest turnaround in ``LANE_STATUS``)
+     - 28 cycles
+     - 28 + q cycles, at most 31
+   * - Sub-block period of a lane that does not wait
+     - 129 + T = 157 cycles
+     - 157 cycles
+   * - Last sub-block period in ``LANE_STATUS``
+     - 157
+     - 157
+
+The turnaround keeps the definition of `Timing of a lane`_, counted from
+the cycle in which the word that holds the last sample is read. Because
+that read comes q cycles early while the read pipeline keeps its stages,
+the period stays 157 cycles, and 129 + T does not give it on this level.
+Beats that wait for the ring SRAM are held in a queue of four beats and
+written in cycles without a read, so the ready bits and free counts
+behave as in release 2.1.

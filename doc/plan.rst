@@ -1015,3 +1015,141 @@ cycles and the sub-block period 156.68 cycles, against bounds of 31 and
 groups are release 2.1's, and the placement density stays at 0.45 (A)
 and 0.50 (B), since the netlist is 0.5% larger than release 2.0's. Scan
 keeps 16 chains by clock domain at 25 MHz.
+
+Compact derivative (release 4.0)
+--------------------------------
+
+Release 4.0 is the two-lane block for a smaller gateway chip: release
+2.1's function and register interface (the held flag, ``ID`` 0x4D54_0202)
+at 122.88 MHz, with each lane's 2,048-sample ring in one 512x64 SRAM
+instead of two 512x32 SRAMs, in an outline of its own. The level is
+``moresca_trk_compact`` (flow variant ``compact``), and the cell stays
+``moresca_trk`` with release 2.1's ports. It is not a drop-in for the
+earlier releases: the outline and the pin places are new, and only the
+edges, the order along each edge and the layers are release 2.1's.
+
+Ring
+~~~~
+
+Word m of the ring SRAM holds samples 4m to 4m+3, so a sample beat is one
+word and the ring keeps 512 words with a 9-bit wrap. A lane that streams
+reads one word in four cycles, at the slot of the first sample that it
+needs from it, and the 64-bit read data is registered at the macro's pins.
+The macro drives its outputs only on a read, so the capture register holds
+the word until its four samples are used. A sub-block that starts at place
+p of a word reads at t and t + 4 - p, which for p = 3 is two reads in a
+row. Reads take priority. A beat waits in a queue of four beats and is
+written in any cycle without a read, so up to three beats in four cycles go
+in while the lane streams, as with two macros. The fill count, release and
+ready rules are release 2.1's.
+
+The read pipeline keeps its stages, so the period stays 157 cycles. The
+word that holds the last sample is read q cycles before that sample's
+slot, so the turnaround by the specification's definition is 28 + q
+cycles, at most 31. The new ring (``rtl/compact/trk_ring.v``), its wrapper
+(``rtl/compact/trk_sram_512x64.v``) and the lane control with its read
+cadence (``rtl/compact/trk_lane_control.v``) keep the module names and
+ports of release 2.1's, so ``trk_lane`` and every other source are release
+2.1's patched copy, and the design description of this level chooses the
+three files. One 512x64 read costs 55.88 against 58.34 for two 512x32
+reads in the slow corner's tables, which would save about 0.1 mW, and no
+credit is taken for it. The sign-off power run, at the typical corner,
+measures 39.5 pJ for a wide access against 17 pJ for a narrow one, so the
+SRAMs take 3.51 mW against release 2.1's 3.00 mW (run record Compact
+derivative).
+
+Outline
+~~~~~~~
+
+Synthesis of this level with release 2.0's gating scope gives 36,467
+cells. The scan netlist's standard cells take 721,999 µm² and the six
+macros 577,184 µm², so 60% utilization by the plan's definition needs a
+core of 2,165,305 µm². ``scripts/utilization.py --outline --target 60
+--shrunk 0`` picks 195 rows of 3.78 µm (737.10 µm) and a width of
+2,937.60 µm, 3.99:1. With the margins of 4.80 µm and 7.56 µm the die is
+2,947.20 x 752.22 µm, 2,216,943 µm², 22.8% below release 2.1's revision A
+(2,871,152 µm²) and under the bound of 2,296,900 µm², which would allow
+down to 58.1% at 4:1. The settings are in ``flow/moresca_trk_compact.mk``.
+
+.. list-table:: Compact derivative outline
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells of the scan netlist
+     - 721,999 µm²
+   * - Macros (two 512x64, two 512x16, two 256x64)
+     - 577,184 µm²
+   * - Core
+     - 2,937.60 x 737.10 µm, 195 rows
+   * - Die
+     - 2,947.20 x 752.22 µm, 2,216,943 µm²
+   * - North strip
+     - 1,568.96 µm of macros, 370 µm sample gap at the centre
+   * - South strip
+     - 2,042.56 µm of macros, 69.5% of the edge
+   * - Band between the strips and their halos
+     - 274.42 µm
+
+Floorplan
+~~~~~~~~~
+
+The regions are the two-lane block's. Each lane's ring SRAM sits above the
+middle of its column in the north strip (R0, pins south), lane 0 at
+346.56 µm and lane 1 at 1,815.84 µm, which leaves 691 µm in the centre for
+the sample pins and the router. In the south strip (MX, pins north) the
+seed queue is at the west end under dispatch and the record queue at the
+die centre. Lane 1's symbol SRAM is under the middle of its column. Lane
+0's is in the 292 µm gap between the two queues, because the seed queue
+takes the west end of its column. The only gap left that the 67 estimate
+pins fit in is the 224 µm east of the record queue, so they lie there
+(``ESTIMATE_PIN_SIDE`` in the settings), at 1.92 µm pitch. West and east
+pins are centred on the band, 76 and 123 of them, at 1.68 µm pitch.
+``flow/layout_plan.tcl`` finds the ring macros by master, one or two a
+lane, so the earlier releases keep their places.
+
+The scan netlist fills about 54% of the free rows, and repair and the tree
+bring it to about 63%, so the placement density is 0.62. Each lane keeps
+its cells in its own column.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clocks, modes and port budgets are release 2.0's, and so are the
+constraints (``constraints/moresca_trk_func.sdc``). The insertion is this
+level's own and is published in the integration notes. Each SRAM's clock
+leads its registers by 0 to 0.5 ns at the slow corner, with the tree's
+adjustment of release 2.0, and the read-capture registers move in front of
+their data pins after the tree (64 a ring macro), as in release 3.0. A run
+of moved capture registers on a clock buffer of its own arrives about
+0.3 ns after the other registers of its SRAM, so the adjustment adds no
+delay buffer that would take the earliest register's lead under 0.1 ns
+(``SRAM_LEAD_FLOOR``).
+
+Sign-off reads the wires at its maximum RC corner, 1.12 times the nominal
+capacitance of the layout's own extraction, against which the flow
+repairs. A stage after routing (``flow/electrical_eco.tcl``) therefore
+checks the routed layout's extraction against the library's default slew
+and load limits less 15% and puts a ``sg13g2_buf_4`` beside each weak
+driver over them, then legalizes and routes only those nets again.
+
+Gating follows release 2.0's scope. Release 2.0's ungated list was drawn
+from release 1.1's netlist and cannot name the new ring's registers, so
+``flow/ungated_registers.tcl`` draws this level's list from an ungated
+synthesis of its own RTL (``build/compact/ungated``): the ring's write
+queue, write address, head and count, and read-data registers, every other
+register within four cells of an SRAM pin, the port registers and the
+registers behind the lane gates, 261 words. ``make ring-gates`` lists the
+inferred gates whose registers reach a ring SRAM's pins within four cells,
+and the list must be empty.
+
+The power grid is release 2.0's, with TopMetal1 straps at 75.6 µm. The
+sustained workload may draw up to 50.0 mW in 2.22 mm², 22.5 mW/mm², against
+14.7 mW/mm² for release 2.1's revision A at 42.22 mW. The current a strap
+carries scales with that density at a fixed pitch, so the static drop of
+about 0.07% in releases 2.0 to 3.0 becomes about 0.11%, far inside the
+2.5%. A denser strap pitch would add via stacks from the rails in the
+band, where the router's channels are narrowest, so the pitch stays.
+
+Spare cells follow release 2.0: 16 columns by 2 rows of groups over the
+band. Scan keeps 16 chains by clock domain at 25 MHz.

@@ -689,3 +689,119 @@ the others. ``make groups`` lists the setup endpoints by group (SRAM read,
 SRAM inputs, each lane unit, ports by interface, crossings) at a stage
 (``STAGE=3_3_place_gp``, ``4_1_cts`` or ``6_final``), or the hold
 endpoints with ``GROUPS_CORNER=fast``.
+
+Release 4.0
+-----------
+
+Release 4.0 is the compact derivative ``moresca_trk_compact``: release
+2.1's function and register interface (the held flag, ``ID`` 0x4D54_0202)
+at 122.88 MHz, with each lane's 2,048-sample ring in one 512x64 SRAM
+instead of two 512x32 SRAMs, six macros instead of eight, in an outline of
+its own at 60% utilization (design plan, section Compact derivative
+(release 4.0); interface specification, section Compact derivative
+(release 4.0); integration notes, section Compact derivative (release
+4.0); run record Compact derivative). ``make final VARIANT=compact``
+builds it. The new ring, its wrapper and the lane control's read cadence
+are in ``rtl/compact/`` and are chosen by this level's design description,
+so release 2.1's sources and every earlier layout stay as they were. The
+figures come from the whole sign-off run with ``--record`` on the layout
+of commit 3abd950, which gave SIGNOFF PASS with the DRC deck's extra
+rules, and from the own checks on the same layout. A stage after routing
+buffers the nets that sign-off's maximum RC would take over the slew and
+load limits (run record Compact derivative).
+
+.. image:: ../runs/moresca_trk_compact_layout.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - 2.1, A
+     - 4.0 (``moresca_trk_compact``)
+   * - Die area
+     - 2,296,900 µm² at most
+     - 2,871,152 µm²
+     - 2,216,943 µm² (-22.8%)
+   * - Utilization by the plan's definition
+     - about 60%
+     - 47.0%
+     - 60.00% (63.27% after routing)
+   * - Core outline
+     - about 4:1
+     - 3,366.24 x 835.38 µm
+     - 2,937.60 x 737.10 µm, 3.99:1
+   * - Core clock, setup at slow corner
+     - 8.138 ns, slack 0 or more
+     - +0.886 ns
+     - +1.023 ns
+   * - Hold, fast corner
+     - 0 or more
+     - +0.044 ns
+     - +0.084 ns
+   * - Power, sustained workload
+     - 50.0 mW at most
+     - 42.22 mW
+     - 41.58 mW
+   * - Static IR drop
+     - 2.5% per rail
+     - 0.069%
+     - 0.101%
+   * - Sub-block period, turnaround
+     - 160 and 32 cycles at most
+     - 156.68, 28
+     - 156.68, 31
+   * - Tracked chip rate per lane
+     - 12.8 times at least
+     - 13.07 times
+     - 13.07 times
+   * - SRAM lead at slow corner
+     - 0 to 0.5 ns
+     - 0.10 to 0.36 ns
+     - 0.04 to 0.42 ns
+   * - Capture registers from their data pin
+     - 60 µm at most
+     - no target
+     - 58.9 µm
+   * - Port registers from their mean clock arrival
+     - 300 ps at most
+     - met
+     - 55 ps (slow)
+   * - Pins against release 2.1
+     - same edges, layers and order, on track
+     - not applicable
+     - 336 of 336 (``make compact-pin-order``)
+
+The locked testbench passes on the RTL (the sign-off's bench check, 12
+runs) and on the synthesized and routed netlists (its gate-level check),
+and the held-flag cases pass on the routed netlist (``make
+bench-netlist``). The ring's unit testbench (``make ring-bench``) checks
+the ring against a plain memory model, with sub-blocks starting at each
+place of a word, for which the lane status reports turnarounds of 28 to
+31 cycles and a period of 157, and ``make ring-bench-fails`` shows it
+rejecting a ring that writes a new beat ahead of the waiting ones. The
+sign-off's mutant check caught all eight mutants drawn in the new sources.
+``make ring-gates`` finds no inferred gate on the 757 registers within
+four cells of a ring SRAM (review row G1).
+
+The SRAMs take 3.51 mW against release 2.1's 3.00 mW. Each wide access
+costs 39.5 pJ at the typical corner of the power run, 2.3 times a narrow
+one, so the plan's expected saving of about 0.1 mW (review row G2) turned
+into 0.51 mW more. No credit had been taken for it, and the block's total
+is 41.58 mW.
+
+Not checked for release 4.0: the SRAM lead window holds on the flow's
+extraction, with 43 ps to spare on the record queue's earliest register.
+The unit testbench leaves out a ring write in the first cycles after
+reset, sub-blocks that wait, slots outside the window and more than one
+lane. The density rules, the inside of the SRAMs and a chip-level read of
+the hand-off views, as for the earlier releases.
+
+CI runs the lock and design checks of the level, the ring's unit
+testbench and its rejection case, the flow to global placement with its
+equivalence check and early sign-off, the floorplan check, the listing of
+gates beside the ring SRAMs and the pin-order check's rejection of a
+swapped pair. ``make signoff-4.0`` signs off the level with its own
+checks, and ``make ring-gates-fails`` shows the gate listing naming the
+write queues when nothing is kept ungated.

@@ -216,6 +216,31 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - 47.45 mW (A), 47.89 mW (B); 14.71 times the chip rate per lane
+   * - Compact derivative, first layout (9f058a7)
+     - GDS, flow's extraction, ``make clocks``
+     - +1.006
+     - 0
+     - +0.088 (fast)
+     - 0
+     - 0
+     - record queue SRAM 55 ps behind its earliest register; 2,216,943
+       die
+   * - Compact derivative, lead floor of 0.1 ns (86febe1)
+     - GDS, sign-off (FAIL on ``electrical`` only) and own checks
+     - +1.023
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 2 slews and 1 load just over their limits at sign-off's maximum RC
+   * - Compact derivative, slew and load ECO after routing (3abd950)
+     - GDS, sign-off with ``--record``, SIGNOFF PASS, and own checks
+     - +1.023
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 41.58 mW; 43,628 cells, 2,216,943 die
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
