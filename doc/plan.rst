@@ -1085,7 +1085,7 @@ down to 58.1% at 4:1. The settings are in ``flow/moresca_trk_compact.mk``.
    * - Die
      - 2,947.20 x 752.22 µm, 2,216,943 µm²
    * - North strip
-     - 1,568.96 µm of macros, 370 µm sample gap at the centre
+     - 1,568.96 µm of macros, 685 µm gap at the centre
    * - South strip
      - 2,042.56 µm of macros, 69.5% of the edge
    * - Band between the strips and their halos
@@ -1096,7 +1096,7 @@ Floorplan
 
 The regions are the two-lane block's. Each lane's ring SRAM sits above the
 middle of its column in the north strip (R0, pins south), lane 0 at
-346.56 µm and lane 1 at 1,815.84 µm, which leaves 691 µm in the centre for
+346.56 µm and lane 1 at 1,815.84 µm, which leaves 685 µm in the centre for
 the sample pins and the router. In the south strip (MX, pins north) the
 seed queue is at the west end under dispatch and the record queue at the
 die centre. Lane 1's symbol SRAM is under the middle of its column. Lane

@@ -106,7 +106,9 @@ Worst paths by group
 ``make groups`` at the slow corner after global placement (placement
 estimate, ideal clocks) and after routing (flow's extraction, propagated
 clocks), and hold at the fast corner after routing, with scan flip-flops,
-gates, OCV derates and uncertainty in:
+gates, OCV derates and uncertainty in. The routed figures are the same on
+the layouts of commits 86febe1 and 3abd950, before and after the ECO stage
+below:
 
 .. list-table::
    :header-rows: 1
