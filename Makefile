@@ -61,7 +61,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route final ci-flow check-placed check-placed-fails check-floorplan check-floorplan-fails \
     utilization clocks clocks-fails pin-identity pin-identity-fails handoff handoff-views picture lane-picture early equiv bench signoff \
-    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs ring-gates ring-gates-fails signoff-4.0 compact-signoff-variant compact-pin-order compact-pin-order-fails release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
+    signoff-variant signoff-1.0 signoff-1.1 signoff-1.2 release-defs ring-gates ring-gates-fails congestion-picture signoff-4.0 compact-signoff-variant compact-pin-order compact-pin-order-fails release eco-sources eco-synth eco-variant eco-frozen eco eco-signoff-variant eco-pin-identity ci clean \
     clocks-insertion-fails signoff-2.0 lp-signoff-variant lp-pin-identity power-breakdown held-sources metal-eco metal-slack signoff-2.1 metal-signoff-variant metal-pin-identity metal-checks-fail metal-picture
 
 all: place
@@ -282,6 +282,17 @@ picture:
 lane-picture:
 	DEF=$(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/3_place.def)) PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT)_lanes.png \
 	    klayout -zz -r scripts/lane_picture.py
+
+# Routing congestion of the placed design, from a global route without the
+# clock tree, in OpenROAD's heat map
+congestion-picture:
+	@mkdir -p $(BUILD)/runtime
+	chmod 700 $(BUILD)/runtime
+	$(LAYOUT_LEFS) DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/$(DESIGN)_$(VARIANT)_congestion.png \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime \
+	    openroad -gui -no_splash -exit scripts/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
+	grep '^picture:' $(BUILD)/congestion_picture.log
 
 # Clock insertion delay, skew, SRAM clock lead and SRAM slacks of the routed
 # design; a low-power revision's port-register insertion against release 1.1's

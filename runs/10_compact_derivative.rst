@@ -92,6 +92,15 @@ detailed routing can take:
    Metal5          541882        128430           23.70%             0 /  0 /  0
    [INFO GRT-9011] Tightest area (604.8, 187.2) (633.6, 216.0) um: 82% of what detailed routing can fill; 0.0% of the die is above 100%.
 
+``make congestion-picture`` draws the routing heat map of OpenROAD's own
+global route of the placed design, without the clock tree. Apart from the
+macros, which block Metal1 to Metal4, the fullest bins lie along the pin
+faces of the south strip, where the dispatch and record spines run. That
+route has no overflow either (Metal2 55.7% and Metal3 51.1% used):
+
+.. image:: moresca_trk_compact_congestion.png
+   :width: 700
+
 Detailed routing ended with no violation. The band is as low as release
 2.0's revision B, but the cells fill it to less than the placement
 density and the ring's 64 read-data nets leave each macro's face into one
