@@ -774,7 +774,9 @@ load limits (run record Compact derivative).
      - 336 of 336 (``make compact-pin-order``)
 
 The locked testbench passes on the RTL (the sign-off's bench check, 12
-runs) and on the synthesized and routed netlists (its gate-level check),
+runs, and ``tb/run_bench_compact.sh``, which names the wide macro's model
+beside the locked run script) and on the synthesized and routed netlists
+(the sign-off's gate-level check),
 and the held-flag cases pass on the routed netlist (``make
 bench-netlist``). The ring's unit testbench (``make ring-bench``) checks
 the ring against a plain memory model, with sub-blocks starting at each

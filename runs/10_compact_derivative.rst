@@ -339,7 +339,10 @@ energies, 1.92 times for a wide read. A lane's ring therefore costs about
 and the clock network takes 1.06 mW less in the smaller outline, so the
 total is 0.64 mW below release 2.1's revision A.
 
-The own checks passed on the same layout: the floorplan check (60.00% by
+``tb/run_bench_compact.sh``, the locked bench's runs with the wide
+macro's model beside the locked run script, passed all twelve runs (the
+sustained workload at 156.68 cycles, turnaround 31 and 26.14 times the
+chip rate). The own checks passed on the same layout: the floorplan check (60.00% by
 the plan's definition, 63.27% after routing, 3.99:1; lane 0's column holds
 95.4% of its cell area and lane 1's 100%), ``make clocks`` at both corners
 (above), the scan shift through all 16 chains (15 of 454 or 455 on ``clk``
