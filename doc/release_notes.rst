@@ -800,6 +800,19 @@ reset, sub-blocks that wait, slots outside the window and more than one
 lane. The density rules, the inside of the SRAMs and a chip-level read of
 the hand-off views, as for the earlier releases.
 
+``make release`` ran from a clean checkout of commit 5b597a7 with an
+empty build folder and took 116 minutes, 104 of them for ``make signoff``.
+It gave SIGNOFF PASS with the release bars for all twelve layouts (1.0 A
+and B, 1.1 A and B, the three-lane derivative, 2.0 A and B, 2.1 A and B,
+3.0 A and B, and the compact derivative), each with ``record`` within 2%
+of ``runs/signoff.csv``. Every own check passed, the compact derivative's
+pin order against release 2.1 among them, ``make release-defs`` found all
+twelve DEFs equal to their recorded runs, and ``make handoff`` wrote the
+views of all twelve layouts, 0 of 12 slack figures off by more than 5 ps
+in each. Release 3.0's insertion stage, which now shares its route ending
+with the compact derivative's ECO stage, gave the same lines and DEFs as
+in release 3.0's own release run.
+
 CI runs the lock and design checks of the level, the ring's unit
 testbench and its rejection case, the flow to global placement with its
 equivalence check and early sign-off, the floorplan check, the listing of

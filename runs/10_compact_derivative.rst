@@ -360,6 +360,32 @@ four survivors are the never-reset registers of release 2.1's units that
 the earlier records analyse. The RTL comparison rests 101 of 22,143
 compare points on 20,000 random cycles.
 
+Release run
+-----------
+
+``make release`` ran from a clean checkout of commit 5b597a7 with an empty
+build folder and took 116 minutes on 15 cores, 104 of them for ``make
+signoff``. The commits after it change documents and add ``make
+congestion-picture``, and none touches the flow's stages or the RTL. The compact derivative's layout rebuilt with the same ECO lines
+and byte-identical to the recorded run, and every layout passed:
+
+.. code-block:: text
+
+   electrical: 24 pins on 23 signal nets over the limits less 15 %, 16 nets buffered
+   SIGNOFF PASS moresca_trk_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own check: compact-pin-order
+   pins: PASS, 336 signal pins on the same edges and layers, in the same order and on their tracks
+   signoff: releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 4.0 took 104 min
+   build/flow/results/ihp-sg13g2/moresca_trk/compact/6_final.def: OK
+
+The other eleven layouts gave SIGNOFF PASS with the release bars (30 or 31
+passed each), ``make release-defs`` found all twelve DEFs equal to the list,
+and ``make handoff`` wrote the views of all twelve layouts, 0 of 12 slack
+figures off by more than 5 ps in each. The compact derivative's own checks
+passed again: the floorplan check, utilization, clocks at both corners,
+scan shift through 16 chains, four-state, the held-flag cases on the routed
+netlist and the gate listing beside the ring SRAMs.
+
 Not checked
 -----------
 

@@ -241,6 +241,15 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - 41.58 mW; 43,628 cells, 2,216,943 die
+   * - Release run of commit 5b597a7, all twelve layouts
+     - ``make release`` from a clean checkout, SIGNOFF PASS with the release
+       bars for every layout
+     - +1.023 (compact)
+     - 0
+     - +0.084 (compact, fast)
+     - 0
+     - 0
+     - 116 min; twelve DEFs equal to their recorded runs
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
