@@ -200,20 +200,14 @@ ifeq ($(VARIANT),compact)
 endif
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(POWER_SOURCES)
 
-# The speed grade's clock insertion ECO, once on each routed layout
-$(RESULTS)/6_0_insertion.done: $(RESULTS)/5_3_fillcell.odb flow/insertion_eco.tcl flow/eco_reroute.tcl
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/insertion_eco.tcl RUN_LOG_NAME_STEM=6_0_insertion > $(LOGS)/insertion.log 2>&1 \
-	    || { tail -20 $(LOGS)/insertion.log; exit 1; }
-	grep '^insertion:' $(LOGS)/insertion.log
-	if grep -q '^insertion: wrote' $(LOGS)/insertion.log; then $(LAYOUT) do-6_report do-gds; fi
-	touch $@
-
-# The compact derivative's slew and load ECO, once on the routed layout
-$(RESULTS)/6_0_electrical.done: $(RESULTS)/5_3_fillcell.odb flow/electrical_eco.tcl flow/eco_reroute.tcl
-	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/electrical_eco.tcl RUN_LOG_NAME_STEM=6_0_electrical > $(LOGS)/electrical.log 2>&1 \
-	    || { tail -20 $(LOGS)/electrical.log; exit 1; }
-	grep '^electrical:' $(LOGS)/electrical.log
-	if grep -q '^electrical: wrote' $(LOGS)/electrical.log; then $(LAYOUT) do-6_report do-gds; fi
+# An ECO stage after routing, once on each routed layout: the speed grade's
+# clock insertion (insertion) or the compact derivative's slew and load
+# (electrical), each run by flow/STAGE_eco.tcl
+$(RESULTS)/6_0_%.done: $(RESULTS)/5_3_fillcell.odb flow/%_eco.tcl flow/eco_reroute.tcl
+	$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/$*_eco.tcl RUN_LOG_NAME_STEM=6_0_$* > $(LOGS)/$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/$*.log; exit 1; }
+	grep '^$*:' $(LOGS)/$*.log
+	if grep -q '^$*: wrote' $(LOGS)/$*.log; then $(LAYOUT) do-6_report do-gds; fi
 	touch $@
 
 # The CI flow stops after global placement
