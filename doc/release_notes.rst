@@ -813,7 +813,7 @@ in each. Release 3.0's insertion stage, which now shares its route ending
 with the compact derivative's ECO stage, gave the same lines and DEFs as
 in release 3.0's own release run.
 
-CI runs the lock and design checks of the level, the ring's unit
+CI runs the lock, design and bench checks of the level, the ring's unit
 testbench and its rejection case, the flow to global placement with its
 equivalence check and early sign-off, the floorplan check, the listing of
 gates beside the ring SRAMs and the pin-order check's rejection of a
