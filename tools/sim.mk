@@ -228,3 +228,30 @@ ring-bench-fails: $(HELD_SOURCES)/patched
 	  grep -v '^ *$$' $(RING_BENCH_BUILD)/fault/ring_bench.log | tail -n 1 | \
 	      grep -q "^RING BENCH FAIL word [0-9]* reads [0-9a-f]* at the ring's output, expected [0-9a-f]*$$"
 	@echo "ring-bench-fails: the ring that writes a new beat ahead of the waiting ones was rejected"
+
+# Pace of the pairing decisions, against the bounds of the interface specification: two lanes
+# within 19 cycles of a discarded seed, three lanes within 17 on lane 0 and 25 on lane 1
+PACE_BUILD = $(BUILD)/unit/pairing
+PACE_RTL = rtl/trk_dispatch.v rtl/trk_lane_control.v rtl/trk_pipe.v rtl/trk_sram_256x64.v
+PACE_MODELS = $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# One run of the bench: LANES PLUSARGS LOG
+pace_run = mkdir -p $(PACE_BUILD) && \
+    timeout 300 poppy sim -nospecify $(PACE_MODELS) $(PACE_RTL) tests/unit/pairing/pairing_pace_tb.sv \
+        --top pairing_pace_tb -G LANES=$(1) --seed 1 $(2) > $(3) 2>&1; \
+    status=$$?; grep -e '^pairing pace' -e '^ERROR' -e '^PAIRING PACE' $(3); \
+    test $$status -eq 0 && test "$$(grep -v '^ *$$' $(3) | tail -n 1)" = "PAIRING PACE PASS"
+
+.PHONY: pairing-pace pairing-pace-fails
+pairing-pace:
+	@$(call pace_run,2,+seed=2 +favoured=1 +bound0=19 +bound1=19,$(PACE_BUILD)/two_lanes.log)
+	@$(call pace_run,3,+seed=1 +bound0=17 +bound1=25,$(PACE_BUILD)/three_lanes.log)
+	@grep -q 'lane 1, .* largest gap 19 cycles' $(PACE_BUILD)/two_lanes.log \
+	    || { echo "pairing-pace: the two-lane run did not reach its bound"; exit 1; }
+	@echo "pairing-pace: every lane within its bound"
+
+# The bench must reject the two-lane run against a bound one cycle short
+pairing-pace-fails:
+	@$(call pace_run,2,+seed=2 +favoured=1 +bound0=19 +bound1=18,$(PACE_BUILD)/two_lanes_short.log); test $$? -ne 0
+	@grep -q '^ERROR lane 1 took 19 cycles between decisions, above the bound of 18$$' $(PACE_BUILD)/two_lanes_short.log
+	@echo "pairing-pace-fails: the bound one cycle short was rejected"
