@@ -170,8 +170,9 @@ Clocks and resets
 Both clocks enter on the east edge, and the block's clock trees start at
 those pins. The insertion delays below are the mean arrival over each
 clock's flip-flops, with the range in parentheses, as ``make clocks``
-measures them on the routed design without OCV derates. They include the
-delay of the constraints' driving cell (``sg13g2_buf_4``) into the pin.
+measures them on release 1.0's signed-off layouts without OCV derates.
+They include the delay of the constraints' driving cell
+(``sg13g2_buf_4``) into the pin.
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +187,16 @@ delay of the constraints' driving cell (``sg13g2_buf_4``) into the pin.
      - 0.776 (0.745 to 0.788)
    * - ``clk``
      - B
-     - 1.689 (1.636 to 1.742)
-     - 0.747 (0.723 to 0.770)
+     - 1.698 (1.641 to 1.747)
+     - 0.751 (0.728 to 0.771)
    * - ``pclk``
      - A
      - 0.596 (0.591 to 0.601)
      - 0.264 (0.262 to 0.267)
    * - ``pclk``
      - B
-     - 0.317 (0.315 to 0.321)
-     - 0.135 (0.133 to 0.137)
+     - 0.376 (0.372 to 0.380)
+     - 0.158 (0.157 to 0.160)
 
 The registers at the ports lie within 300 ps of their clock's mean
 arrival. The timing views give each tree from the pin onward as a function
@@ -204,12 +205,12 @@ of the slew at the pin, so the delay of your own driver comes on top.
 Each reset is asserted asynchronously and released inside the block
 through a synchronizer, two cycles of its own clock after the pin rises.
 You can assert either reset alone. A core reset clears the lanes, the
-queues, the counters and the loop gains, holds all ready bits and
-``est_valid`` low, and makes the APB block end accesses that need the core
-with ``pslverr``. The sample and symbol sources must then restart at a
-header. An APB reset clears the APB block only, and the lanes go on
-tracking with their loaded gains. The interface specification gives the
-full behaviour in sections Resets and Concurrent requests.
+queues, the counters, the loop gains and ``COUPLING``, holds all ready
+bits and ``est_valid`` low, and makes the APB block end accesses that
+need the core with ``pslverr``. The sample and symbol sources must then
+restart at a header. An APB reset clears the APB block only, and the
+lanes go on tracking with their loaded gains. The interface specification
+gives the full behaviour in sections Resets and Concurrent requests.
 
 Test
 ----
@@ -791,7 +792,8 @@ set in ``build/handoff/moresca_trk_fast/`` (revision A) and
        and hold, so its ports hold when its insertion is up to 50 ps off
        the published one
    * - APB access
-     - ends within 16 ``pclk`` cycles, as at 122.88 MHz
+     - ends within 16 ``pclk`` cycles of the edge that ends its setup
+       phase, as at 122.88 MHz
 
 The published insertion is release 1.1's. The block's own, measured at
 the port registers with the flow's extraction (``make clocks``), is:

@@ -218,7 +218,8 @@ Ready bit k also rises once lane k has room. On the sample and symbol
 ports, when lane k has had room for one more header and one more data
 beat or word throughout the last 16 cycles, and no beat for lane k has
 transferred in them, ready bit k is high. The 16 cycles start at the end
-of a core reset at the earliest.
+of a core reset at the earliest. The descriptor ready bits are low only
+while a core reset lasts and in the first cycle after it.
 
 Because ready leaves the block late in the cycle, a sender normally
 chooses its beat from the ready bits of the previous cycle. A beat whose
@@ -373,7 +374,14 @@ first of these rules that holds:
 Without a seed nothing is discarded. A discarded window or run releases
 its stored data at once, and its data still to come is dropped as it
 arrives. One packet that never decodes therefore costs one seed and one
-window, and the lane goes on with the next packet.
+window, and the lane goes on with the next packet. Its seed stays in the
+region until a run of a newer packet arrives, so after 32 such packets in
+a row the lane's next descriptor overflows when it comes before that run.
+
+A lane makes one decision at a time. It makes the next within 2 cycles
+of discarding a window or run, and within 19 cycles of discarding a seed
+when its region holds another seed. A window or run that arrives
+meanwhile meets the head seed of that moment.
 
 Tracking
 --------
@@ -555,7 +563,8 @@ Records
 ~~~~~~~
 
 After each sub-block the lane sends one record of two beats. The second
-beat has ``est_last`` high.
+beat has ``est_last`` high. The two beats of a record leave one after the
+other, with no beat of another record between them.
 
 .. list-table::
    :header-rows: 1
@@ -634,13 +643,15 @@ domain. Every other register is in the core domain and is reached
 through a handshake across the clock domains, which adds wait states.
 With ``pclk`` at 50 MHz and the core clock at 122.88 MHz, or at
 138.24 MHz in the speed grade of release 3.0, an access ends within 16
-``pclk`` cycles of its setup phase. An address that is not listed ends
-at once with ``pslverr``. An access to a core-domain register that meets
-a core reset, or follows its end too closely, ends with ``pslverr`` and
-read data 0, as given under Resets. Writes to read-only registers are
-ignored and end without error. ``pstrb`` selects the bytes that a write
-changes. Counters are 16 bits unless stated, wrap, and are cleared only
-by a core reset.
+``pclk`` cycles of the edge that ends its setup phase. An address that is
+not listed ends at once with ``pslverr``. An access to a core-domain
+register that meets a core reset, or follows its end too closely, ends
+with ``pslverr`` and read data 0, as given under Resets; one that the
+core answered before the reset may instead end normally, as given under
+Concurrent requests. Writes to read-only registers are ignored and end
+without error. ``pstrb`` selects the bytes that a write changes.
+Counters are 16 bits unless stated, wrap, and are cleared only by a core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -698,9 +709,10 @@ by a core reset.
        reads 0 before), others read 0
      - 0
 
-Lane registers exist for k < L only. The longest turnaround counts only
-sub-blocks that started without waiting, and the last period is the
-number of cycles between the starts of the two latest such sub-blocks
+Lane registers exist for k < L only. The longest turnaround and the last
+period count only sub-blocks after the first of a packet that started
+without waiting, and the last period is the number of cycles from the
+start of the sub-block before the latest such sub-block to its start
 (255 when longer).
 
 Held flag (release 2.1)
@@ -743,18 +755,22 @@ Concurrent requests
    * - Records of two lanes completed in one cycle
      - Order free. Records of one lane stay in sub-block order.
    * - An APB write to ``LOOP_GAIN`` or ``COUPLING`` during a sub-block
-     - Takes effect from the next sub-block that starts after the write
-       has ended.
+     - Takes effect from the first sub-block that starts after the core
+       takes the write, which happens during the access. Every sub-block
+       that starts after the access has ended uses the new value.
    * - An APB access while the core is in reset
      - Ends with ``pslverr`` and read data 0, at once when the core has
-       been in reset for 4 ``pclk`` cycles, else within 6.
+       been in reset for 4 ``pclk`` cycles, else within 6 ``pclk`` cycles
+       of the edge that ends its setup phase.
    * - An APB access just after the core reset ends
      - Ends with ``pslverr`` and read data 0 when its setup phase ends at
        one of the first four rising edges of ``pclk`` after ``rst_n``
        rises, as given under Resets.
    * - A core reset during an APB access that is waiting for the core
-     - The access ends with ``pslverr`` within 6 ``pclk`` cycles. A
-       write lands with its old or new value, never another.
+     - The access ends with ``pslverr`` within 6 ``pclk`` cycles of the
+       assertion. An access that the core answered before the reset
+       asserted may instead end normally, within 3 ``pclk`` cycles of the
+       assertion. A write lands with its old or new value, never another.
    * - An APB reset during an access
      - The access is abandoned. A write lands with its old or new value,
        and the core returns to idle on its own.
@@ -779,11 +795,11 @@ synchronizer, so its effect ends two cycles of its own clock after the
 pin rises. In test mode the synchronizers are bypassed.
 
 A core reset (``rst_n`` low) clears every lane, the seed queue, the
-record queue, the counters and the loop gains. While it lasts every
-ready bit and ``est_valid`` are low. A record that was cut after its
-first beat never sends its second beat. After a core reset the sample
-and symbol sources must restart at a header, because data words are
-dropped until one arrives. The APB block keeps running and answers as
+record queue, the counters, the loop gains and ``COUPLING``. While it
+lasts every ready bit and ``est_valid`` are low. A record that was cut
+after its first beat never sends its second beat. After a core reset the
+sample and symbol sources must restart at a header, because data words
+are dropped until one arrives. The APB block keeps running and answers as
 listed above.
 
 The APB block sees the core reset through a synchronizer and two more
@@ -794,11 +810,12 @@ access to a core-domain register whose setup phase ends at edge 1, 2, 3
 or 4 ends with ``pslverr`` and read data 0. When the core reset lasted
 two ``pclk`` cycles or more, such an access ends at once, without a wait
 state, and a write is ignored. After a shorter reset it ends within 6
-``pclk`` cycles, and a write lands with its old or new value, as for a
-core reset during an access. An access whose setup phase ends at edge 5
-or later is served normally. ``ID`` and unlisted addresses are answered
-as usual throughout. This holds when the APB block has been out of its
-own reset for two ``pclk`` cycles or more before ``rst_n`` rises.
+``pclk`` cycles of the edge that ends its setup phase, and a write lands
+with its old or new value, as for a core reset during an access. An
+access whose setup phase ends at edge 5 or later is served normally.
+``ID`` and unlisted addresses are answered as usual throughout. This
+holds when the APB block has been out of its own reset for two ``pclk``
+cycles or more before ``rst_n`` rises.
 
 The window is counted in ``pclk`` edges alone. The core logic leaves its
 own reset two ``clk`` cycles after ``rst_n`` rises, within 16.3 ns at
@@ -848,6 +865,11 @@ with L = 3. The table gives what then differs from the two-lane block.
    * - Zero prompt
      - release 1.0's or release 1.1's rule
      - release 1.1's rule
+   * - Next pairing decision after a discarded seed
+     - within 19 cycles
+     - within 17 cycles on lane 0 and 25 on lane 1; lane 2's seeds are
+       handed over after those of lanes 0 and 1, and no bound is given
+       for it
 
 Sharing
 ~~~~~~~

@@ -250,6 +250,15 @@ record is Release 1.0, and that of the zero-prompt ECO is Release 1.1.
      - 0
      - 0
      - 116 min; twelve DEFs equal to their recorded runs
+   * - Release 1.0's revisions rebuilt for ``make clocks`` (152207c)
+     - GDS, both DEFs equal to the release run, clock report at both
+       corners
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - ``pclk`` of revision B 0.376 ns slow, 0.158 ns fast
 
 Revision A sign-off in the 3.45:1 outline
 -----------------------------------------
