@@ -30,6 +30,7 @@ module pairing_pace_tb;
     wire  [LANES-1:0]     seed_overflow;
     wire  [6*LANES-1:0]   seeds_queued;
     wire  [LANES-1:0]     seed_discarded;
+    wire  [LANES-1:0]     next_seed;
 
     trk_dispatch #(
         .NUM_LANES (LANES)
@@ -54,6 +55,9 @@ module pairing_pace_tb;
     genvar k;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_lane
+            // Tell whether the lane's next seed is stored or in its hand-off register
+            assign next_seed[k] = (u_dispatch.g_lane[k].stored != 6'd0) || u_dispatch.g_hand_off[k].holding;
+
             trk_lane_control u_control (
                 .clk                   (clk),
                 .rst_n                 (rst_n),
@@ -120,15 +124,6 @@ module pairing_pace_tb;
         end
     endgenerate
 
-    // Tell whether a lane's next seed is stored or in its hand-off register
-    function automatic bit next_seed(input int lane);
-        case (lane)
-            0: return (u_dispatch.g_lane[0].stored != 6'd0) || u_dispatch.g_hand_off[0].holding;
-            1: return (u_dispatch.g_lane[1].stored != 6'd0) || u_dispatch.g_hand_off[1].holding;
-            default: return (u_dispatch.g_lane[LANES - 1].stored != 6'd0) || u_dispatch.g_hand_off[LANES - 1].holding;
-        endcase
-    endfunction
-
     // Measure the gaps between decisions. The discard event comes two
     // cycles after its decision, and a gap counts only when the lane had
     // its next seed in the cycle of the decision.
@@ -160,7 +155,7 @@ module pairing_pace_tb;
                     counted[lane] = had_seed_2[lane];
                 end
                 had_seed_2[lane] = had_seed_1[lane];
-                had_seed_1[lane] = next_seed(lane);
+                had_seed_1[lane] = next_seed[lane];
             end
         end
     end
